@@ -193,9 +193,14 @@ Ordering
 Within each class TLPs leave in record order. A posted TLP may pass an older
 NP or Cpl TLP that waits for credit or for its release time. An NP or Cpl TLP
 never passes an older posted TLP. NP and Cpl may pass each other. Each
-descriptor carries PCOUNT, the number of posted records written before it
-(modulo 256), and the scheduler counts posted TLPs released; an NP or Cpl TLP
-may be picked only when that count equals its PCOUNT.
+descriptor carries PCOUNT, the number of posted TLPs written before it since
+the last flush (modulo 512), and the scheduler counts posted TLPs released.
+An NP or Cpl TLP may be picked only when the released count has reached its
+PCOUNT, that is when ``(released - PCOUNT) mod 512 < 256``. A posted TLP may
+pass a Cpl, so the released count can run ahead of a waiting Cpl's PCOUNT and
+an equality compare would hold that Cpl for ever. At most 224 posted TLPs fit
+in the staging buffer, so the difference stays within half of the 9-bit
+range.
 
 When several class heads may be picked in one cycle, the oldest by record
 order goes first.
