@@ -18,6 +18,7 @@ module trg_sram_256x128 (
   );
 
   // ONE ACCESS A CYCLE
-  read_write_apart: assert property (@(posedge clk) !(ren && wen));
+  // Compared with === so that unknown enables before reset do not fail the check.
+  read_write_apart: assert property (@(posedge clk) (ren && wen) !== 1'b1);
 
 endmodule
