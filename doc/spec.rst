@@ -278,12 +278,16 @@ only while scan_clk is low. In capture, OCC A synchronizes the fall of
 scan_en into core_clk with two flops, opens its gate for exactly two core_clk
 pulses, and raises its done flag. OCC B synchronizes that flag into link_clk
 with two flops and then opens its gate for exactly two link_clk pulses. The
-tester waits at least 16 scan_clk cycles (160 ns) after scan_en falls, gives
+tester waits at least 3 scan_clk cycles (30 ns) after scan_en falls, gives
 one scan_clk pulse for the APB domain, and then raises scan_en, which clears
 both OCCs. Both windows end within 11 ns of the fall of scan_en (three core
 cycles to synchronize, two pulses, the done flop, three link cycles to
-synchronize, two pulses), so the wait leaves 19 ns of margin. The OCC flops run on the ungated functional clocks and are not
-scanned. In func the gates are always open.
+synchronize, two pulses), so the wait leaves 19 ns of margin. The core
+pulses come on the 4th and 5th core_clk edges after scan_en falls. The OCC
+flops run on the ungated functional clocks, are reset while test_mode is 0,
+and are not scanned. In func the gates are always open. The functional
+clocks must run during shift so that the OCCs clear, and test_mode must not
+change while clocks run.
 
 In test mode every reset synchronizer is bypassed, so the reset ports reach
 the registers directly.

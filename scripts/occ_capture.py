@@ -1,0 +1,233 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netsim import Netlist, missing_inputs, report_failure, simulate  # noqa: E402
+
+NAME = "occ_capture"
+DOMAINS = ["core", "link", "apb"]
+FLOP = re.compile(r"^(DFF|SDF)")
+TREE_CELL = re.compile(r"^(BUF|HB|CKBUF)")
+TREE_INVERTER = re.compile(r"^(INV|CKINV)")
+TOLERANCE = 0.002                     # ns, for periods and widths in a simulation without delays
+
+
+def find_leaf(netlist, net):
+    # Walks down buffers and inverters only, so the register found sees the root's pulses unchanged.
+    queue = deque([(net, 0)])
+    seen = {net}
+    while queue:
+        net, inversions = queue.popleft()
+        for instance, pin in sorted(netlist.loads.get(net, [])):
+            master = netlist.masters[instance]
+            if FLOP.match(master) and pin == "CLK" and inversions % 2 == 0:
+                return instance
+            if TREE_CELL.match(master) or TREE_INVERTER.match(master):
+                output = netlist.pins[instance].get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    queue.append((output, inversions + bool(TREE_INVERTER.match(master))))
+    return None
+
+
+def write_probes(netlist, roots, path):
+    lines = ["module occ_probes;"]
+    found = {}
+    for domain, instance in roots.items():
+        if instance not in netlist.pins:
+            return None, f"no root cell {instance}"
+        pin = next((pin for pin in ("Y", "GCLK") if pin in netlist.pins[instance]), None)
+        if pin is None:
+            return None, f"root cell {instance} has no output pin Y"
+        leaf = find_leaf(netlist, netlist.pins[instance][pin])
+        if leaf is None:
+            return None, f"no register hangs on the {domain} root through buffers alone"
+        found[domain] = (instance, leaf)
+        lines.append(f"  wire {domain}_root = occ_capture_tb.dut.{netlist.escaped(instance)}.{pin};")
+        lines.append(f"  wire {domain}_leaf = occ_capture_tb.dut.{netlist.escaped(leaf)}.CLK;")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+    return found, None
+
+
+# High pulses that rise inside (start, stop], and whether the signal was unknown there.
+def pulses(events, start, stop):
+    found = []
+    unknown = False
+    rise = None
+    for time, value in events:
+        if time > stop and rise is None:
+            break
+        if value not in "01" and start < time <= stop:
+            unknown = True
+        if value == "1" and start < time <= stop:
+            rise = time
+        elif value == "0" and rise is not None:
+            found.append((rise, time))
+            rise = None
+    if rise is not None:
+        found.append((rise, float("inf")))
+    return found, unknown
+
+
+def even(values, target):
+    return all(abs(value - target) <= TOLERANCE for value in values)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", nargs="+", required=True)
+    parser.add_argument("--models", nargs="+", required=True, help="cell and memory models")
+    parser.add_argument("--bench", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--simulate", required=True, help="command with {top} and {files}")
+    parser.add_argument("--core-root", default="u_test_ctl.u_occ_core.u_mux.u_out")
+    parser.add_argument("--link-root", default="u_test_ctl.u_occ_link.u_mux.u_out")
+    parser.add_argument("--apb-root", default="u_test_ctl.u_apb_mux.u_out")
+    parser.add_argument("--core-period", type=float, default=0.8889)
+    parser.add_argument("--link-period", type=float, default=1.0)
+    parser.add_argument("--scan-period", type=float, default=10.0)
+    parser.add_argument("--core-edge", type=int, default=4, help="core_clk edge after scan_en falls that gives the first pulse")
+    parser.add_argument("--captures", type=int, default=4)
+    parser.add_argument("--apb-wait", type=int, default=3, help="scan_clk cycles from the fall of scan_en")
+    parser.add_argument("--window-limit", type=float, default=11.0, help="ns from the fall of scan_en")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    missing = missing_inputs([*args.netlist, *args.models, args.bench])
+    if missing:
+        return report_failure(NAME, f"input missing: {' '.join(missing)}")
+
+    # PROBES
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    netlist = Netlist(args.netlist)
+    roots = {"core": args.core_root, "link": args.link_root, "apb": args.apb_root}
+    probes, error = write_probes(netlist, roots, work / "occ_probes.sv")
+    if error:
+        return report_failure(NAME, error)
+    for domain, (root, leaf) in probes.items():
+        print(f"{domain:<5} root {root}, leaf {leaf}")
+
+    # SIMULATION
+    log = work / "edges.log"
+    log.unlink(missing_ok=True)
+    ok, status, seconds, tail = simulate(
+        args.simulate, "occ_capture_tb", [*args.models, *args.netlist, work / "occ_probes.sv", args.bench], work,
+        [f"+log={log.resolve()}", f"+captures={args.captures}", f"+apb_wait={args.apb_wait}"], args.timeout)
+    if not ok:
+        return report_failure(NAME, f"simulation ended with {status} after {seconds:.0f} s", tail)
+    if not log.is_file():
+        return report_failure(NAME, "the bench wrote no edges", tail)
+
+    events = defaultdict(list)
+    ended = False
+    for number, line in enumerate(log.read_text().splitlines(), 1):
+        words = line.split()
+        try:
+            time = float(words[0])
+        except (ValueError, IndexError):
+            return report_failure(NAME, f"line {number} of {log} not understood: {line}")
+        if words[1] == "end":
+            ended = True
+        elif words[1] != "start":
+            events[words[1]].append((time, words[2]))
+    if not ended:
+        return report_failure(NAME, "the bench stopped before its end", tail)
+    end_time = max(time for series in events.values() for time, _ in series)
+
+    falls = [time for time, value in events["scan_en"] if value == "0"]
+    rises = [time for time, value in events["scan_en"] if value == "1"]
+    if len(falls) != args.captures or len(rises) != args.captures:
+        return report_failure(NAME, f"{len(falls)} falls and {len(rises)} rises of scan_en for {args.captures} captures")
+
+    # CHECKS
+    problems = []
+    rows = []
+    periods = {"core": args.core_period, "link": args.link_period}
+    previous = 0.0
+    shift_pulses = 0
+    for capture, (fall, rise) in enumerate(zip(falls, rises)):
+        scan_pulses, _ = pulses(events["scan_clk"], previous, fall)
+        shift_pulses += len(scan_pulses)
+        for domain in DOMAINS:
+            for point in ("root", "leaf"):
+                seen, unknown = pulses(events[f"{domain}_{point}"], previous, fall)
+                if unknown or len(seen) != len(scan_pulses) or not even([f - r for r, f in seen], args.scan_period / 2):
+                    problems.append(f"shift {capture}: {domain} {point} gave {len(seen)} pulses for "
+                                    f"{len(scan_pulses)} of scan_clk{' and went unknown' if unknown else ''}")
+        previous = rise
+
+        window = {}
+        for domain in DOMAINS:
+            wanted = 1 if domain == "apb" else 2
+            for point in ("root", "leaf"):
+                seen, unknown = pulses(events[f"{domain}_{point}"], fall, rise)
+                if unknown:
+                    problems.append(f"capture {capture}: {domain} {point} went unknown")
+                if len(seen) != wanted:
+                    problems.append(f"capture {capture}: {domain} {point} gave {len(seen)} pulses, not {wanted}")
+                    continue
+                if domain in periods:
+                    if not even([f - r for r, f in seen], periods[domain] / 2) or \
+                            not even([seen[1][0] - seen[0][0]], periods[domain]):
+                        problems.append(f"capture {capture}: {domain} {point} pulses are not at the functional period")
+                if point == "root":
+                    window[domain] = seen
+        if len(window) < len(DOMAINS):
+            rows.append((capture, None))
+            continue
+        # The core pulses are the 4th and 5th edges of core_clk after scan_en falls.
+        edges = [time for time, _ in events["core_clk"] if fall < time <= window["core"][0][0] + TOLERANCE]
+        if len(edges) != args.core_edge:
+            problems.append(f"capture {capture}: first core pulse on core_clk edge {len(edges)}, not {args.core_edge}")
+        core_end = window["core"][-1][1]
+        link_start, link_end = window["link"][0][0], window["link"][-1][1]
+        apb_rise = window["apb"][0][0]
+        if link_start <= core_end:
+            problems.append(f"capture {capture}: link window starts {link_start - core_end:+.3f} ns from the core window's end")
+        if apb_rise <= link_end:
+            problems.append(f"capture {capture}: APB pulse comes before the link window ends")
+        if link_end - fall > args.window_limit:
+            problems.append(f"capture {capture}: windows end {link_end - fall:.2f} ns after scan_en falls")
+        core_period = window["core"][1][0] - window["core"][0][0]
+        link_period = window["link"][1][0] - window["link"][0][0]
+        rows.append((capture, (len(edges), window["core"][0][0] - fall, core_period, link_start - core_end, link_period,
+                               link_end - fall, apb_rise - fall)))
+
+    # TABLE
+    print(f"{'capture':>7} {'core edge':>9} {'core from':>10} {'core period':>12} {'gap':>7} {'link period':>12} "
+          f"{'windows end':>12} {'apb pulse':>10}")
+    for capture, figures in rows:
+        if figures is None:
+            print(f"{capture:>7} {'(pulses missing)':>30}")
+        else:
+            print(f"{capture:>7} {figures[0]:>9} " + " ".join(f"{value:>{width}.4f}" for value, width
+                                                             in zip(figures[1:], (10, 12, 7, 12, 12, 10))))
+    print("(ns from the fall of scan_en, and between pulses; gap from the last core fall to the first link rise)")
+    after, _ = pulses(events["scan_clk"], previous, end_time)
+    shift_pulses += len(after)
+    for domain in DOMAINS:
+        seen, unknown = pulses(events[f"{domain}_root"], previous, end_time)
+        if unknown or len(seen) != len(after):
+            problems.append(f"last shift: {domain} root gave {len(seen)} pulses for {len(after)} of scan_clk")
+
+    for problem in problems:
+        print(f"  {problem}")
+    if problems:
+        print(f"FAIL  {NAME}: {len(problems)} problems in {args.captures} captures, the first: {problems[0]} "
+              f"({seconds:.0f} s)")
+        return 1
+    latest = max(figures[5] for _, figures in rows)
+    print(f"PASS  {NAME}: {args.captures} captures of 2 core, 2 link and 1 APB pulses, windows apart and ended "
+          f"{latest:.2f} ns after scan_en fell, APB pulse {args.apb_wait} cycles after, {shift_pulses} shift pulses "
+          f"at every root ({seconds:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

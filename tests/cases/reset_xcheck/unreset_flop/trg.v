@@ -1,0 +1,53 @@
+module trg(core_clk, link_clk, apb_clk, scan_clk, core_rst_n, link_rst_n, apb_rst_n, test_mode,
+    scan_en, scan_in, scan_out, s_axis_tdata, s_axis_tkeep, s_axis_tlast, s_axis_tvalid, s_axis_tready,
+    tx_data, tx_start, tx_end, tx_valid, tx_ready, rx_data, rx_valid, apb_psel,
+    apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_prdata, apb_pready, apb_pslverr, apb_irq);
+  input core_clk;
+  input link_clk;
+  input apb_clk;
+  input scan_clk;
+  input core_rst_n;
+  input link_rst_n;
+  input apb_rst_n;
+  input test_mode;
+  input scan_en;
+  input [31:0] scan_in;
+  output [31:0] scan_out;
+  input [255:0] s_axis_tdata;
+  input [31:0] s_axis_tkeep;
+  input s_axis_tlast;
+  input s_axis_tvalid;
+  output s_axis_tready;
+  output [511:0] tx_data;
+  output [15:0] tx_start;
+  output [15:0] tx_end;
+  output tx_valid;
+  input tx_ready;
+  input [63:0] rx_data;
+  input rx_valid;
+  input apb_psel;
+  input apb_penable;
+  input apb_pwrite;
+  input [11:0] apb_paddr;
+  input [31:0] apb_pwdata;
+  output [31:0] apb_prdata;
+  output apb_pready;
+  output apb_pslverr;
+  output apb_irq;
+  wire zero;
+  wire apb_rst;
+  TIELOx1_ASAP7_75t_L tie (.L(zero));
+  assign scan_out = {32{zero}};
+  assign s_axis_tready = zero;
+  assign tx_data = {512{zero}};
+  assign tx_end = {16{zero}};
+  assign tx_valid = zero;
+  assign apb_prdata = {32{zero}};
+  assign apb_pslverr = zero;
+  assign apb_irq = zero;
+  INVx1_ASAP7_75t_L apb_rst_inv (.A(apb_rst_n), .Y(apb_rst));
+  DFFHQNx1_ASAP7_75t_L ready_reg (.CLK(apb_clk), .D(apb_rst), .QN(apb_pready));
+  wire toggle;
+  assign tx_start = {{12{zero}}, toggle, {3{zero}}};
+  DFFHQNx1_ASAP7_75t_L start_reg (.CLK(link_clk), .D(toggle), .QN(toggle));
+endmodule
