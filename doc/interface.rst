@@ -1,8 +1,9 @@
 Maturin-TRG interface
 =====================
 
-This is what is seen at the ports and registers of ``trg``. Formats of the
-records, frames and DLLPs are in ``doc/spec.rst``.
+This is what is seen at the ports and registers of ``trg``. The formats of
+the records, frames and DLLPs are in ``doc/spec.rst``, and the port timing
+budgets for the chip top in ``doc/integration.rst``.
 
 Ports
 -----
@@ -20,7 +21,7 @@ apb_rst_n              in   1      async     APB domain reset, active low
 test_mode              in   1      static    1 in shift and capture
 scan_en                in   1      scan_clk  scan shift enable
 scan_in                in   32     scan_clk  scan chain inputs
-scan_out               out  32     scan_clk  scan chain outputs
+scan_out               out  32     scan_clk  scan chain outputs, 0 outside shift
 s_axis_tdata           in   256    core_clk  capture data
 s_axis_tkeep           in   32     core_clk  byte enables
 s_axis_tlast           in   1      core_clk  last beat of a capture
@@ -44,44 +45,134 @@ apb_pslverr            out  1      apb_clk   transfer error
 apb_irq                out  1      apb_clk   interrupt, active high level
 =====================  ===  =====  ========  ====================================
 
+In shift and capture, apb_clk is replaced by scan_clk. The ready, valid and
+APB response outputs are defined from the first edge of their clock in reset.
+``tx_data``, ``tx_start`` and ``tx_end`` are defined only with ``tx_valid``,
+and ``apb_prdata`` only with ``apb_pready``.
+
 AXI4-Stream input
 -----------------
 
 A beat moves when ``s_axis_tvalid`` and ``s_axis_tready`` are both high at a
 rising edge of core_clk. ``s_axis_tkeep`` must be all ones except on a beat
-with ``s_axis_tlast``, where it may clear whole DWs from the top down; cleared
+with ``s_axis_tlast``, where it may clear whole DWs from the top down. Cleared
 bytes are taken as zero. After a beat with ``s_axis_tlast`` the decoder
 resumes at the next beat, so the rest of that beat must be padding.
 
-A record is decoded once the beat pair that holds its end has arrived, or a
-beat with ``s_axis_tlast``. ``s_axis_tready`` is low while the core domain is
-in reset and while CORE_CTRL.ENABLE is 0.
+``s_axis_tready`` is low while the core domain is in reset (it falls at once
+when core_rst_n is asserted, so no beat is accepted at that edge), while
+CORE_CTRL.ENABLE is 0 and while the input buffer is nearly full. It does not
+depend on ``s_axis_tvalid`` in the same cycle. A record is decoded once the
+beat that holds its last DW has arrived.
 
 Transmit output
 ---------------
 
 A beat moves when ``tx_valid`` and ``tx_ready`` are both high at a rising
 edge of link_clk. While ``tx_valid`` is high and ``tx_ready`` is low, the
-beat holds. ``tx_valid`` is low while the link domain is in reset.
+beat and its marks hold. ``tx_valid`` does not wait for ``tx_ready``.
+
+- A beat carries at most 2 tokens and at most 2 LCRCs. ``tx_start[k]`` marks
+  a token in lane k and ``tx_end[k]`` an LCRC in lane k.
+- A TLP starts at lane 0 or in the lane right after an end in the same beat,
+  and a TLP that does not end in its beat continues at lane 0 of the next
+  beat sent.
+- Lanes that carry no framed TLP DW are zero.
+- A replay never cuts a TLP. It starts after the last new TLP on TX has
+  ended. Its first beat has the lanes before the first replayed token set to
+  zero and unmarked. New TLPs resume after the replay.
+- ``tx_valid`` is low while the link domain is in reset. It falls at once
+  when link_rst_n is asserted, and a beat on TX at that moment is lost.
 
 Receive sideband
 ----------------
 
 ``rx_valid`` can be high in any cycle, with no backpressure. Each valid cycle
-carries one DLLP.
+carries one DLLP in ``rx_data[47:0]``, and ``rx_data[63:48]`` is ignored. A
+DLLP is registered at the first link_clk edge and acted on at the second:
+
+- an UpdateFC sets the credit limits used by picks from the cycle after that
+  second edge
+- an Ack or Nak is accepted when its sequence number lies between the last
+  purged TLP and the last TLP sent, both included, modulo 4096, and is
+  ignored otherwise
+- a DLLP with a bad CRC, or of an unknown type, is dropped and sets its bit
+  in LINK_ERR
 
 APB
 ---
 
 APB3 with ``apb_pready`` driven by the block. Every register is 32 bits at a
-word-aligned address; ``apb_paddr[1:0]`` are ignored. A register of the core
-or link domain is reached through a handshake and takes a few cycles of
-both clocks. An access to an address that is not listed, or to a core or link
-register while that domain is in reset (or when it enters reset while the
-access is pending), ends within 3 apb_clk cycles of the reset being seen with
-``apb_pslverr`` set, no effect, and read data 0. A write to a read-only
-register ends with ``apb_pslverr``. After a domain leaves reset, the first
-access to it behaves normally and takes effect once.
+word-aligned address, and ``apb_paddr[1:0]`` are ignored. Unused bits read 0,
+and ``apb_prdata`` is 0 on writes and on errors. ``apb_pslverr`` is only high
+with ``apb_pready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - access
+     - wait states
+     - response
+   * - ID, IRQ_ENABLE, IRQ_STATUS, RESET_STATUS
+     - 0
+     - OK
+   * - unmapped address
+     - 0
+     - pslverr
+   * - write to a read-only register
+     - 0
+     - pslverr
+   * - core or link register, domain seen in reset
+     - 0
+     - pslverr
+   * - core or link register
+     - about 3
+     - OK
+   * - core or link register right after another access to the same domain
+     - up to 2 more
+     - OK
+   * - write to CREDIT_P, CREDIT_NP or CREDIT_CPL while LINK_CTRL.ENABLE is 1
+     - about 3
+     - pslverr
+
+An access that ends at once with ``apb_pslverr`` starts no handshake and has
+no effect. A core or link access is handed to its domain by a request and
+acknowledge handshake. The request crosses into the domain through two
+flops, the domain performs the access and acknowledges in its next cycle, and
+the acknowledge crosses back through two apb_clk flops, so the access takes
+about 3 wait states with the domain clock at its nominal rate. The
+acknowledge of one access must fall before the next request to the same
+domain is raised, which can add up to 2 wait states to an access that follows
+at once. A domain whose clock stops while it is out of reset makes an access
+to it wait until the clock runs again. There is no timeout.
+
+Reset status
+~~~~~~~~~~~~
+
+The APB block sees each of core_rst_n and link_rst_n through its own reset
+synchronizer on apb_clk and samples the result in one flop, the domain's
+reset view.
+
+- The view is set at the first apb_clk edge after the reset port falls, and
+  cleared at the third apb_clk edge after it rises. In test mode the
+  synchronizer is bypassed and the view follows the port one edge late.
+- RESET_STATUS shows the two views. While a view is set, an access to that
+  domain ends at once with ``apb_pslverr``, and the domain's bit in
+  IRQ_STATUS reads 0.
+- An access that is pending when its domain enters reset ends with
+  ``apb_pslverr`` and read data 0, with ``apb_pready`` at the second apb_clk
+  edge after the reset port falls. If its acknowledge had already crossed
+  into apb_clk at the edge that first saw the reset, it completes normally
+  instead. A write that reached the domain before its reset is undone by that
+  reset.
+- A request raised before a domain reset is never seen by the domain after
+  that reset.
+- After the view clears, the first access to the domain behaves normally and
+  takes effect once.
+- An APB reset alone clears only the APB half of each handshake. An access
+  pending at an APB reset ends without a response and takes effect in its
+  domain once or not at all.
 
 Registers
 ---------
@@ -101,47 +192,155 @@ offset   name            domain  access  reset        fields
 0x04C    CREDIT_CPL      link    RW      0x0          as CREDIT_P
 0x050    REPLAY_TIMEOUT  link    RW      0x400        [15:0] link cycles
 0x054    LINK_ERR        link    RW1C    0x0          [0] DLLP_CRC, [1] DLLP_TYPE
-0x058    SLIP_COUNT      link    RW      0x0          late TLPs, wraps; a write
-                                                      clears it
+0x058    SLIP_COUNT      link    RW      0x0          late TLPs, wraps, cleared
+                                                      by a write
 0x05C    TLP_COUNT       link    RO      0x0          new TLPs sent, wraps
 0x060    REPLAY_COUNT    link    RO      0x0          replays started, wraps
 0x080    IRQ_ENABLE      apb     RW      0x0          [0] CORE_ERR, [1] LINK_ERR
 0x084    IRQ_STATUS      apb     RO      0x0          [0] CORE_ERR != 0,
                                                       [1] LINK_ERR != 0
-0x088    RESET_STATUS    apb     RO      0x3          [0] core in reset,
+0x088    RESET_STATUS    apb     RO      (resets)     [0] core in reset,
                                                       [1] link in reset
 =======  ==============  ======  ======  ===========  ===============================
 
-``apb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``. IRQ_STATUS follows the error
-registers through synchronizers, a few cycles late.
+Each register is reset by the reset of its own domain. RESET_STATUS has no
+reset value of its own. It reads the reset views above, so it is 0x3 while
+both domains are in reset.
 
-A write to CREDIT_P, CREDIT_NP or CREDIT_CPL while LINK_CTRL.ENABLE is 1 ends
-with ``apb_pslverr`` and no effect. The credit limits take the written values
-when LINK_CTRL.ENABLE goes from 0 to 1 and after a link reset.
+- A write to SLIP_COUNT clears it whatever the data.
+- A write to CREDIT_P, CREDIT_NP or CREDIT_CPL while LINK_CTRL.ENABLE is 1
+  ends with ``apb_pslverr`` and no effect. The credit limits take the written
+  values when LINK_CTRL.ENABLE goes from 0 to 1, and after a link reset, which
+  also clears these registers, so software writes them again before setting
+  LINK_CTRL.ENABLE.
+- TLP_COUNT counts new TLPs as their tokens leave on TX, and not replayed
+  ones. REPLAY_COUNT counts replays started, a restart by a Nak included.
+- A replay timeout starts a replay after REPLAY_TIMEOUT link cycles with TLPs
+  stored, no replay running and no Ack or Nak that purges one.
+- CORE_CTRL.ENABLE gates ``s_axis_tready`` only. Beats already taken are
+  still decoded after it is cleared.
+- LINK_CTRL.ENABLE gates new picks only. Picked TLPs, Ack, Nak and replays go
+  on while it is 0.
+
+``apb_irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``. IRQ_STATUS follows the error
+registers through two-flop synchronizers, so it sets two to three apb_clk
+cycles after the error and clears at about the time the RW1C write that
+clears the error completes.
 
 Where requests meet
 -------------------
 
-==========================================  ===========================================
-case                                        outcome
-==========================================  ===========================================
-APB access to a domain in reset             ``apb_pslverr``, no effect, read data 0
-APB access pending when its domain enters   as above; the access has no effect
-reset
-Counter increment and APB write clearing    the write wins; the increment is lost
-it in the same cycle
-RW1C write and error set in one cycle       the new error stays set
-Dictionary write and read of one entry by   the later record sees the earlier
-consecutive records                         record's write
-UpdateFC during a pick of the same class    the pick uses the limit from before the
-                                            UpdateFC; the next cycle uses the new one
-Ack or Nak during a replay                  the purge takes effect at once; the replay
-                                            runs to its end, and a Nak restarts it
-Nak during a replay                         the replay restarts from the first
-                                            unpurged TLP after the current beat
-Reset during an AXI beat                    the beat is not accepted (tready low
-                                            from the reset's assertion)
-Reset during a TX beat                      link reset: tx_valid drops at once and
-                                            the beat is lost; core reset: the beat
-                                            and every picked TLP are sent
-==========================================  ===========================================
+The tables give the outcome of every case where two requests can meet on one
+register, port or resource. The order of two events in different clock
+domains is decided by the synchronizers and is free, except where a table
+says otherwise.
+
+.. list-table:: APB and registers
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - access whose setup finds its domain in reset
+     - ``apb_pslverr`` at once, no effect, read data 0
+   * - domain reset while an access to it is pending
+     - ``apb_pslverr``, read data 0, unless the acknowledge had already
+       crossed, in which case it completes normally
+   * - APB reset while a core or link access is pending
+     - no response, and the access takes effect once or not at all
+   * - access right after another to the same domain
+     - up to 2 more wait states
+   * - SLIP_COUNT increment and a write to it in the same link cycle
+     - the write wins, and the increments of that cycle are lost
+   * - error set and RW1C clear of the same bit in one cycle
+     - the bit stays set
+   * - credit register write while LINK_CTRL.ENABLE is 1
+     - ``apb_pslverr``, no effect
+   * - RATIO write during traffic
+     - records taken into the respacer at the second core_clk edge after RATIO
+       changes, and later, use the new ratio
+
+.. list-table:: Credits and picks
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - UpdateFC acted on in the cycle of a pick of its class
+     - the pick uses the limit from before the UpdateFC, and the next cycle
+       uses the new one
+   * - UpdateFC while LINK_CTRL.ENABLE is 0
+     - it changes the limit, and the rise of ENABLE overwrites it with the
+       CREDIT value
+   * - rise of LINK_CTRL.ENABLE and an UpdateFC in the same cycle
+     - the limit takes the CREDIT value, and the UpdateFC is lost
+   * - UpdateFC of a class with INFINITE set
+     - ignored
+   * - three or more class heads due in one cycle
+     - two leave, and the next leaves a cycle later and counts in SLIP_COUNT
+   * - P head and an NP or Cpl head both eligible
+     - the NP or Cpl goes first when every P written before it has been picked,
+       otherwise the P
+   * - NP head and Cpl head both eligible
+     - the NP goes first when every Cpl written before it has been picked,
+       otherwise the Cpl
+
+.. list-table:: Acknowledge and replay
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - Ack or Nak with a sequence number outside the range from the last purged
+       TLP to the last sent
+     - ignored, with no purge, no replay and no error
+   * - Nak naming the last purged TLP
+     - every unpurged TLP is replayed
+   * - Ack during a replay
+     - the purge goes on as usual (one group of 8 beats a cycle), and the
+       replay runs to its end
+   * - Nak during a replay
+     - the replay restarts from the first unpurged TLP once the TLP being
+       replayed has ended on TX, and REPLAY_COUNT counts it
+   * - replay timeout during a replay
+     - none, because the timer is held while a replay runs
+   * - Nak or timeout while a new TLP is under way on TX
+     - the replay starts after that TLP ends
+   * - retry buffer holding 232 beats or more
+     - no new TLP starts, and the TLPs under way end
+
+.. list-table:: Resets and ports
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - core reset asserted during an AXI beat
+     - the beat is not accepted (``s_axis_tready`` is low from the reset's
+       assertion)
+   * - link reset asserted during a TX beat
+     - ``tx_valid`` drops at once and the beat is lost
+   * - core reset while TLPs are picked or on TX
+     - the beat on TX and every picked TLP are sent, each stored in the retry
+       buffer
+   * - core or link reset while descriptors wait
+     - they are dropped by the flush
+   * - records decoded during a flush
+     - their TLPs are dropped, and their dictionary writes, history and
+       previous headers are kept
+
+.. list-table:: Records
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - dictionary write and read of one entry by consecutive records, in one
+       cycle or two
+     - the later record sees the earlier record's write
+   * - previous-header record behind one of its class in the same cycle
+     - it starts from that record's rebuilt header
+   * - copy whose source reaches into the last 64 DW of the history
+     - format error, and the record is skipped
+   * - record after a format error
+     - decoded as usual from the end given by the bad record's LEN

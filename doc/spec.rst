@@ -2,34 +2,108 @@ Maturin-TRG specification
 =========================
 
 The trace replay generator (``trg``) is the transmit replay path of a PCIe
-Gen5 x16 protocol exerciser. It reads a compressed capture of transmit
-traffic on a 256-bit AXI4-Stream port in the core_clk domain, rebuilds each
-TLP, spaces the TLPs in time by a programmed ratio, and sends them framed on a
-512-bit transmit port in the link_clk domain, under the link partner's flow
-control credits, with sequence numbers, LCRC and a retry buffer that replays
-on NAK and on timeout.
+Gen5 x16 protocol exerciser. It takes a compressed capture of transmit
+traffic on a 256-bit AXI4-Stream port at core_clk (1.125 GHz), rebuilds every
+TLP, spaces the TLPs in time by a programmed ratio and sends them framed on a
+512-bit transmit port at link_clk (1.0 GHz). On the link side it keeps to the
+partner's flow-control credits and to PCIe ordering, numbers the TLPs, adds
+the LCRC and replays from a retry buffer on Nak and on timeout. Software
+reaches the registers over APB3 at apb_clk (100 MHz).
 
-This document is the specification of the block. The ports and registers are
-given in ``doc/interface.rst``, the unit boundaries in ``doc/units.rst`` and
-the review of the plan in ``doc/design_review.rst``.
+The block is one flat level, ``trg``, in ASAP7 with 24 SRAM macros and about
+50,000 instances. It is signed off in three modes: functional (func), scan
+shift (shift) and at-speed capture (capture). The ports and registers are
+specified in ``doc/interface.rst``, the unit boundaries in ``doc/units.rst``
+and the notes for the chip top in ``doc/integration.rst``. The findings R1 to
+R21 cited below are those of ``doc/design_review.rst``.
+
+::
+
+  core_clk                                                   link_clk
+  AXI -> ingress -> decoder -+-> rebuilder -> respacer -+
+                             |                          +-> stage writer -> staging buffer
+                             +-> history ---------------+         |               |
+                                                          descriptor FIFOs        |
+                                                                  v               v
+           RX -> dllp receiver --+-----------------------> scheduler --> framer ---> TX
+                                 |                                        |  ^
+                                 |                             sent beats v  | replayed beats
+                                 +-----------------------------------> retry +
+
+==============  ==========  ======================  ========================================
+unit            clock       memories                job
+==============  ==========  ======================  ========================================
+ingress         core        2 x fakeram7_64x256     AXI input register, even and odd beats
+                                                    in one macro each, four-beat window in
+                                                    flops, bypass while the buffer is empty
+decoder         core                                up to two records a cycle, format
+                                                    checks, header and payload commands
+history         core        8 x fakeregfile_128x64  8 KB payload ring, literal, fill and
+                                                    copy, two copies per read, 64-byte
+                                                    rotators
+rebuilder       core        2 x fakeram_256x64      256-entry header dictionary, 4-way
+                                                    cache, look-ahead queue, previous header
+                                                    per class
+respacer        core                                release times from timestamp deltas
+stage writer    core                                TLP words into the staging buffer,
+                                                    descriptors
+crossing        core, link  8 x fakeregfile_64x64   staging buffer, descriptor FIFOs,
+                                                    freed-row counts, flush handshake
+dllp receiver   link                                RX register, DLLP CRC, Ack, Nak and
+                                                    UpdateFC decode
+scheduler       link                                release clock, class queues, credits,
+                                                    ordering, two picks a cycle, sequence
+                                                    numbers
+framer          link                                staging fetch, packing, tokens, LCRC,
+                                                    TX register
+retry           link        4 x fakeram_256x128     16 KB retry buffer, Ack purge, Nak and
+                                                    timeout replay
+registers       apb, core,                          APB3 slave and handshakes into the core
+                link                                and link registers
+test control    all                                 OCC A, OCC B, APB test mux, reset
+                                                    synchronizers
+==============  ==========  ======================  ========================================
+
+Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a
+wrapper. Every macro output is registered before any logic, and every macro
+input comes from a register through at most one gate, because a macro read
+takes 218 ps (240 ps with the 10% derate of a typical-only view). The one
+exception is the framer's first staging fetch, described under the
+UpdateFC-to-TX latency below.
+
 
 Sizing
 ------
 
-``ENDS_PER_BEAT`` (written E below) is the number of TLPs that can end in
-one 64-byte transmit beat. It sets the records decoded per core cycle, the
-headers rebuilt and release times computed per core cycle, the picks per link
-cycle, the framer slots and the LCRC end units. The block is built with E = 2.
+The transmit port carries one 64-byte beat per link cycle (512 Gb/s, enough
+for 32 GT/s x16). The goal is full rate for TLPs of 32 bytes or more, and the
+throughput limit of the specification is a link fill of at least 98% for
+40-byte framed TLPs at 1.8:1 compression (link fill is framed TLP DWs over 16
+x link cycles). The input port brings 32 bytes a core cycle, 36 GB/s, against
+64 GB/s out, so full rate needs 64 / 36 = 1.78:1 compression or better. At
+exactly 1.8:1 the input runs at 98.8% of its port rate.
 
-A 32-byte TLP (16-byte header and 16 bytes of data) is 40 bytes framed, so
-full rate needs 64 / 40 = 1.6 TLPs per link cycle, which is
-1.6 x 1.0 / 1.125 = 1.42 records per core cycle. E = 2 covers that.
+``ENDS_PER_BEAT`` (E) is the number of TLPs that can end in one 64-byte beat.
+It sets the records decoded, headers rebuilt and release times computed per
+core cycle, the picks per link cycle, the framer slots and the LCRC end units.
+The block is built with E = 2.
+
+- A 32-byte TLP (16-byte header and 16 bytes of data) is 40 bytes framed, so
+  full rate needs 64 / 40 = 1.6 TLPs per link cycle, which is 1.6 x 1.0 /
+  1.125 = 1.42 records per core cycle. E = 2 covers both.
+- With E = 1 a TLP under 64 bytes framed takes a whole beat. Throughput for
+  such TLPs halves (a 32-byte framed TLP fills 50% of the link) and 40-byte
+  framed TLPs reach 40 / 64 = 62.5%, far below the 98% goal.
+- E = 3 would help only TLPs under 22 bytes framed, which carry no data and
+  lie outside the throughput goal, at the cost of a third more decode, pick
+  and LCRC logic.
+
 
 Record format
 -------------
 
 The capture is a sequence of records, packed back to back on DW boundaries.
-DW k of an AXI beat is ``s_axis_tdata[32k+31:32k]``; DW 0 comes first.
+DW k of an AXI beat is ``s_axis_tdata[32k+31:32k]``, and DW 0 comes first.
 Every field below is little-endian within its DW.
 
 Token (DW 0 of every record)
@@ -53,10 +127,10 @@ The DWs after the token, in this order:
 1. Timestamp delta (always): 32-bit unsigned, in capture ticks.
 2. Literal header (HSRC = 0 only): 4 DWs, header DW 0 first. A 3-DW header
    is sent with DW 3 zero.
-3. Delta DW (DLT = 1 only): ``[15:0]`` ADDR_DELTA, signed, in DW;
-   ``[23:16]`` TAG_DELTA, added modulo 256; ``[31:24]`` LEN_DELTA, signed.
+3. Delta DW (DLT = 1 only): ``[15:0]`` ADDR_DELTA, signed, in DW.
+   ``[23:16]`` TAG_DELTA, added modulo 256. ``[31:24]`` LEN_DELTA, signed.
 4. Payload descriptor (POP != 0 only): ``[7:0]`` PLEN, payload length in DW,
-   1 to 128; ``[18:8]`` CDIST, copy distance in DW; ``[31:19]`` zero.
+   1 to 128. ``[18:8]`` CDIST, copy distance in DW. ``[31:19]`` zero.
 5. Payload data: PLEN DWs for a literal, one pattern DW for a fill, nothing
    for a copy.
 
@@ -71,17 +145,76 @@ when any of these holds. CORE_ERR.FORMAT is then set.
   or 1 (fill).
 - HSRC = 3, CLS = 3, or DWR = 1 with HSRC != 0.
 - POP != 0 and PLEN is 0 or above 128.
-- POP = 3 and CDIST < PLEN + 64 or CDIST > 2047.
+- POP = 3 and CDIST < PLEN + 64, or bits ``[31:19]`` of its descriptor are
+  not zero.
 - CLS = NP and the TLP is longer than 12 DW (header and payload).
 
 A skipped record of LEN 1 advances one DW. Records take effect strictly in
-stream order: a dictionary write is seen by every later record, and a copy
+stream order. A dictionary write is seen by every later record, and a copy
 reads the payload history as it stands after every earlier record.
 
-Header rebuild
---------------
 
-The header DWs follow PCIe: DW 0 holds Fmt ``[31:29]``, Type ``[28:24]`` and
+Normal operation
+----------------
+
+Ingress
+~~~~~~~
+
+The AXI input register takes a beat when ``s_axis_tvalid`` and
+``s_axis_tready`` are both high, with the bytes that ``s_axis_tkeep`` clears
+set to zero. Beats alternate between two parities. Even beats go to input
+buffer macro IB0 and odd beats to IB1, so each single-port macro is written
+only in the cycles that bring a beat of its parity and is read in the others.
+A capture that ends on an even beat is followed by a zero odd beat, which is
+a pad.
+
+The decoder window holds four beats in flops. A beat skips its macro while
+nothing of its parity is stored or in flight, so an idle buffer adds no
+latency. ``s_axis_tready`` comes from a register that falls when either
+macro holds more than 58 of its 64 beats, and it is also low while the core
+domain is in reset or CORE_CTRL.ENABLE is 0.
+
+Decoder
+~~~~~~~
+
+The decoder's boundary loop finds up to two record starts a cycle from the
+LEN fields alone, one cycle ahead of the field extraction and format checks.
+Two records leave together when both fit in the window and at most one of
+them needs the wide view (a literal header or literal payload). A long
+literal payload is streamed to the history in chunks of up to 8 DW. Every
+record gives one header command, and every record with a payload gives its
+payload commands in order. A record is decoded once the beat that holds its
+last DW has arrived, so a capture needs no trailing padding.
+
+Payload history
+~~~~~~~~~~~~~~~
+
+The payload history is the concatenation of every payload sent since the
+last core reset, DW by DW. It keeps the last 2048 DW (8 KB). A literal
+payload is its PLEN DWs. A fill is its pattern DW repeated PLEN times. A copy
+is the PLEN DWs that start CDIST DWs before the end of the history as it
+stands before the record.
+
+The history is 8 banks of 128 words of 8 bytes, so a 64-byte row spans all
+banks and the ring holds 128 rows. It is written in whole 64-byte rows from a
+row-assembly register, which lets the write masks be tied, and one 64-byte
+window is read each cycle. One read serves two copies in a cycle when their
+8-byte words fall in different banks (which always holds when the second
+source continues the first), and the two output halves are rotated each on
+its own.
+
+The least copy distance follows from the write latency. A payload DW reaches
+the macros at most four 64-byte rows (64 DW) after it enters the history,
+because rows are written whole from the row-assembly register behind the
+history pipeline. With CDIST >= PLEN + 64, the newest source DW of a copy is
+at least 64 DW behind the end of the history, so every source DW is already
+in the macros. A nearer repeat must be sent as a literal or a fill. CDIST has
+11 bits, which covers the 2048 DW of the history.
+
+Header rebuild
+~~~~~~~~~~~~~~
+
+The header DWs follow PCIe. DW 0 holds Fmt ``[31:29]``, Type ``[28:24]`` and
 Length ``[9:0]``. The header is 4 DW when Fmt bit 0 (DW 0 bit 29) is set and
 3 DW otherwise.
 
@@ -89,7 +222,7 @@ Length ``[9:0]``. The header is 4 DW when Fmt bit 0 (DW 0 bit 29) is set and
    (HSRC = 1), or the previous header of class CLS (HSRC = 2).
 2. With DLT = 1 the deltas are applied. For P and NP the tag is DW 1
    ``[15:8]`` and the address is ``{DW 2, DW 3[31:2]}`` for a 4-DW header or
-   DW 2 ``[31:2]`` for a 3-DW header; ADDR_DELTA is added to the address
+   DW 2 ``[31:2]`` for a 3-DW header. ADDR_DELTA is added to the address
    modulo its width. For Cpl the tag is DW 2 ``[15:8]`` and ADDR_DELTA is not
    used. TAG_DELTA is added to the tag modulo 256.
 3. Length ``[9:0]`` is set to PLEN when POP != 0, and to the base Length plus
@@ -102,66 +235,153 @@ The previous header of each class is zero after a core reset. Dictionary
 entries keep no value through a core reset, and a record that names an entry
 that no earlier record has written gives an undefined header.
 
-A header read from the dictionary costs one core cycle of the dictionary's
-single port unless it hits the 4-entry cache of recent entries. A stream that
-names a new, uncached entry in every record runs at one record per core
-cycle. A dictionary write to an entry also updates the cache.
+The dictionary is two single-port 256x64 macros, so it gives one 4-DW entry
+(a read or a write) per core cycle. The rebuilder keeps the previous header
+of each class, a 4-way cache of recent entries and a look-ahead queue of four
+records, and issues dictionary reads from that queue so that the port is busy
+whenever a read waits. We made these decisions in the rebuilder:
 
-Payload
--------
+- A literal header takes one of cache ways 0 to 2 from the cycle it is
+  accepted until its record leaves, so a dictionary write reaches the macros
+  through one gate.
+- A dictionary write always updates the cache. It tags the way that holds
+  its literal and clears every other tag of its entry, because older records
+  may still read the way that held it.
+- A previous-header record behind one of its own class in the same cycle
+  starts from that record's base with both sets of deltas, so the pair still
+  leaves in one cycle.
 
-The payload history is the concatenation of every payload sent since the
-last core reset, DW by DW; it keeps the last 2048 DW (8 KB). A literal
-payload is its PLEN DWs. A fill is its pattern DW repeated PLEN times. A copy
-is the PLEN DWs that start CDIST DWs before the end of the history as it
-stands before the record. CDIST >= PLEN + 64 keeps every source DW at least
-64 DW (four 64-byte rows) behind the write point, so that it is already in
-the memories.
+Record pairs
+^^^^^^^^^^^^
+
+Throughput depends on which pair of header sources meet. We name each record
+P (previous header of its class), H (dictionary hit in the cache), M
+(dictionary miss), L (literal) or W (literal with a dictionary write). The
+table gives records per core cycle for a stream that repeats one pair, first
+record down, second across.
+
+=====  =====  =====  =====  =====  =====
+first  P      H      M      L      W
+=====  =====  =====  =====  =====  =====
+P      2      2      1.2    2      2
+H      2      2      1.2    2      2
+M      1.2    1.2    1      1      1
+L      2      2      1.2    1      1
+W      2      2      0.8    1      1
+=====  =====  =====  =====  =====  =====
+
+Every pair of P, H, L and W runs at 2 a cycle except LL, LW, WL and WW, which
+share the wide literal path and run at 1. A stream that names a new,
+uncached entry in every record runs at 1 record per cycle, the rate of the
+dictionary port. The figures 1.2 and 0.8 were measured in a unit simulation
+of the rebuilder alone with each pair repeated 100 times. That simulation is
+not kept in the repository, so they are indicative. The others follow from
+the port and lane structure.
 
 Release times
--------------
+~~~~~~~~~~~~~
 
 The respacer keeps a 64-bit accumulator (48 integer and 16 fraction bits, in
 link cycles). For each record, ``acc = acc + TS_DELTA x RATIO`` (RATIO is a
-16.16 register) and the release time is ``acc[63:16]``. The accumulator is
-cleared by a core reset and at the end of every flush.
+16.16 register) and the release time is ``acc[63:16]``. Each record lane
+has its own multiplier tree, lane 1 multiplying the sum of both lanes'
+deltas, and each tree also adds the accumulator. The accumulator is kept in
+carry-save form, so the loop has no carry chain. The respacer registers
+RATIO once more, so a new value applies one core cycle after the register
+write. Records taken in at the first core edge after the write still use the
+old ratio.
 
-The link side counts link cycles in a 48-bit counter ``now``. At the first
-descriptor after a reset or a flush, ``now`` is loaded with that descriptor's
-release time. A TLP may be picked when ``now >= release time`` (unsigned). A
-TLP picked in a cycle when ``now`` is greater than its release time is late,
-and SLIP_COUNT counts late TLPs. The 48-bit count wraps after 78 hours of
-replay, which is outside the block's use.
+The accumulator is cleared by a core reset and held at zero while a flush
+clears the core side. While that clear is high the accumulator does not
+advance, and the release times of the (dropped) records count from zero.
 
-Transmit framing
-----------------
+The release time has 48 integer bits. At 1 ns a link cycle, 2^48 cycles is
+78 hours of replay, longer than any use of the block. 32 bits would wrap
+every 4.29 s, and after a pause of more than 2.15 s a modulo compare would
+then hold a late TLP (R19).
 
-A framed TLP is the token DW, the TLP DWs (header, then payload) and the LCRC
-DW. Its framed length in DW is FLEN = h + PLEN + 2, where h is 3 or 4.
+Stage writer and staging buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Token: ``{8'hF0, 1'b0, FLEN[10:0], SEQ[11:0]}``.
+The staging buffer is 512 words of 8 bytes on 8 two-clock 64x64 macros, word
+w in bank w mod 8 at row w div 8, written on core_clk and read on link_clk.
+NP TLPs have their own region, because PCIe requires that posted requests and
+completions can pass a blocked non-posted request (R2).
 
-LCRC: CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, over the
-DW ``{20'h0, SEQ}`` and then each TLP DW, each DW fed most significant bit
-first; the LCRC DW is the final remainder inverted. ``model/trg_model.py``
-gives the reference function.
+=======  ===========  ======  ============================================
+region   words        rows    classes
+=======  ===========  ======  ============================================
+NP       0 to 63      8       NP
+P/Cpl    64 to 511    56      P and Cpl
+=======  ===========  ======  ============================================
 
-Framed TLPs are packed back to back on the 16 DW lanes of ``tx_data``
-(lane k is ``tx_data[32k+31:32k]``). A TLP starts at lane 0 or in the lane
-right after an end in the same beat. A beat carries at most E ends and at
-most E starts. ``tx_start[k]`` marks a token in lane k and ``tx_end[k]`` an
-LCRC in lane k. Lanes that carry no framed TLP DW are zero. Sequence numbers
-count from 0 after a link reset and step by one for each new TLP, modulo
-4096.
+The stage writer joins each rebuilt header with its payload chunks and writes
+the TLP (header, then payload, two DWs a word) contiguously from an 8-byte
+boundary, up to 8 words a core cycle in one region. It pushes the TLP's
+descriptor (start word, word count, DW count, payload length, class, PCOUNT
+and release time) at the edge that loads the TLP's last words into the write
+registers. The macro write follows one core cycle later, well before the
+link side can see the new FIFO pointer through its synchronizer. Space is
+counted in 64-byte rows. The writer opens rows, and the link side returns
+freed rows per region.
 
-DLLPs on the receive sideband
------------------------------
+The sizes follow from the largest and the most frequent TLPs:
 
-Each cycle with ``rx_valid`` high carries one DLLP in ``rx_data[47:0]``:
-the DLLP body in ``[31:0]`` and its CRC in ``[47:32]``; ``[63:48]`` is
-ignored. The CRC is CRC-16 with polynomial 0x100B, initial value 0xFFFF, over
-the body most significant bit first, inverted. A DLLP with a bad CRC is
-dropped and sets LINK_ERR.DLLP_CRC.
+- The largest TLP has a 4-DW header and 128 DW of payload, 132 DW or 66
+  words. The P/Cpl region holds 448 / 66 = 6.8 of them.
+- Full rate with 40-byte framed TLPs moves 1.6 x 32 = 51.2 bytes, or 6.4
+  words, per link cycle. The framer fetches up to 8 words a link cycle, one
+  per bank.
+- An NP TLP is at most 12 DW (48 bytes, 6 words), which the decoder enforces.
+  A full NP queue of 8 takes 48 words, and the 64-word region leaves room for
+  rows that are only partly freed.
+- The smallest posted TLP (3-DW header and 1 DW of data) takes 2 words, so at
+  most 448 / 2 = 224 posted TLPs are in the buffer at once.
+
+Crossing
+~~~~~~~~
+
+Descriptors cross in two FIFOs, one for NP and one for P/Cpl. An entry holds
+up to E = 2 descriptors with a valid bit each. One entry is written per core
+cycle and one read per link cycle, so every pointer steps by at most one code
+per source clock, which a two-flop synchronizer needs (R3).
+
+============  =======  ==================================================
+FIFO          entries  pointer code
+============  =======  ==================================================
+NP            4        3-bit Gray (4 entries and a lap bit)
+P/Cpl         6        12-state cyclic code, neighbours one bit apart
+============  =======  ==================================================
+
+Six P/Cpl entries cover the pointer round trip (two synchronizer stages each
+way and a register at each end, about six core cycles) at one entry a core
+cycle. NP traffic is sparser and takes four. Assertions in the crossing check
+that every Gray-coded bus moves at most one bit per edge of its own clock.
+
+Only the fields the link side needs cross. An NP descriptor carries its start
+word, payload length, header size, PCOUNT, CCOUNT and release time. CCOUNT is
+the number of Cpl TLPs written before it since the last flush, modulo 256. A
+P/Cpl descriptor carries no PCOUNT, because the link side counts the posted
+descriptors it pops, which gives the same number. Word and DW counts are
+rebuilt from the payload length and header size.
+
+Freed space returns to the core as a Gray count of 64-byte rows per region (4
+bits for NP, 7 for P/Cpl), which steps by at most one each link cycle toward
+the true freed point. Each region is freed in write order. NP TLPs are
+fetched in write order, so the NP freed point is the end of the last one
+fetched. In the P/Cpl region a P may pass a Cpl, so the freed point stops at
+the older of the oldest Cpl popped but not yet fetched and the end of the
+last P fetched. Pops of the P/Cpl FIFO wait while 15 Cpl or 32 P descriptors
+have been popped and not yet fetched.
+
+DLLP receiver
+~~~~~~~~~~~~~
+
+Each cycle with ``rx_valid`` high carries one DLLP in ``rx_data[47:0]``, the
+DLLP body in ``[31:0]`` and its CRC in ``[47:32]``. ``[63:48]`` is ignored.
+The CRC is CRC-16 with polynomial 0x100B, initial value 0xFFFF, over the body
+most significant bit first, inverted. A DLLP with a bad CRC is dropped and
+sets LINK_ERR.DLLP_CRC.
 
 ===========  =================  ============================================
 body[31:24]  DLLP               fields
@@ -174,120 +394,665 @@ body[31:24]  DLLP               fields
 other        (unexpected)       dropped, LINK_ERR.DLLP_TYPE set
 ===========  =================  ============================================
 
+The DLLP is registered at the port and decoded in the next cycle, so an
+UpdateFC changes the credit limit at the second link edge after it arrives.
+
+Scheduler
+~~~~~~~~~
+
+Each FIFO feeds a two-lane stage register. A stage lane moves into its class
+queue (P, NP or Cpl, 8 descriptors each) once its release time is at most
+1,024 link cycles ahead and its queue has room. Lane 1 moves with lane 0 or
+after it. A queue keeps only the low 12 bits of each release time and a due
+flag, which is set when those bits equal ``now`` (or at entry, when the time
+has passed). Twelve bits match once in 4,096 cycles, and a queued time is
+at most 1,024 cycles ahead, so the first match is the release cycle.
+
+The link side counts link cycles in a 48-bit counter ``now``. At the first
+descriptor after a reset or a flush, ``now`` is loaded from that
+descriptor's release time, so that an on-time first TLP is picked when
+``now`` equals its release time. A TLP may be picked from the cycle when
+``now`` reaches its release time. A TLP picked in a later cycle is late, and
+SLIP_COUNT counts late TLPs.
+
+Up to two TLPs are picked a cycle. Lane 0 takes the oldest eligible head, and
+lane 1 the oldest eligible head after lane 0's pick and debit. A head is
+eligible when it is due, its class has credit for it (and for lane 0's TLP,
+when both are of one class), and, for NP and Cpl, every posted TLP written
+before it has been picked. The pick debits the credits and takes the next
+sequence numbers, and the pick register hands both picks to the framer.
+
 Flow control
-------------
+^^^^^^^^^^^^
 
 Each class has a header credit limit (8 bits, one credit per TLP) and a data
-credit limit (12 bits, one credit per 4 DW of payload, rounded up). The
-limits start from CREDIT_P, CREDIT_NP and CREDIT_CPL, which software writes
-while LINK_CTRL.ENABLE is 0. A class with its INFINITE bit set skips the
-credit compare and ignores its UpdateFC. Otherwise an UpdateFC replaces the
-limits. A TLP needing H header and D data credits passes when
+credit limit (12 bits, one credit per 4 DW of payload, rounded up), the
+widths of the HdrFC and DataFC fields. The limits load from CREDIT_P,
+CREDIT_NP and CREDIT_CPL at a link reset and when LINK_CTRL.ENABLE rises.
+Software writes those registers while LINK_CTRL.ENABLE is 0. An UpdateFC
+received while ENABLE is 0 changes the limit, but the rise of ENABLE then
+overwrites it. A class with its INFINITE bit set skips the credit compare and
+ignores its UpdateFC. Otherwise an UpdateFC replaces both limits.
+
+A TLP needing H header and D data credits passes when
 ``(limit - (consumed + need)) mod 2^w <= 2^(w-1)`` for both fields (w is 8 or
 12), and its pick adds H and D to the consumed counts. Consumed counts are
-cleared by a link reset.
+cleared by a link reset and kept through a flush. The compare is modulo the
+field width, so counters may wrap, and it stays correct while the partner
+never grants more than half the range ahead of the consumed count. Scaled
+flow control is not supported.
 
 Ordering
---------
+^^^^^^^^
 
 Within each class TLPs leave in record order. A posted TLP may pass an older
 NP or Cpl TLP that waits for credit or for its release time. An NP or Cpl TLP
-never passes an older posted TLP. NP and Cpl may pass each other. Each
-descriptor carries PCOUNT, the number of posted TLPs written before it since
-the last flush (modulo 512), and the scheduler counts posted TLPs released.
-An NP or Cpl TLP may be picked only when the released count has reached its
-PCOUNT, that is when ``(released - PCOUNT) mod 512 < 256``. A posted TLP may
-pass a Cpl, so the released count can run ahead of a waiting Cpl's PCOUNT and
-an equality compare would hold that Cpl for ever. At most 224 posted TLPs fit
-in the staging buffer, so the difference stays within half of the 9-bit
-range.
+never passes an older posted TLP. NP and Cpl may pass each other, and when
+both are eligible the older goes first.
 
-When several class heads may be picked in one cycle, the oldest by record
-order goes first.
+Each descriptor carries PCOUNT, the number of posted TLPs written before it
+since the last flush (modulo 512), and the scheduler counts posted TLPs
+picked since the flush. An NP or Cpl head may be picked only when
+``(released - PCOUNT) mod 512 < 256``. A posted TLP may pass a waiting Cpl or
+NP, so the released count can run ahead of its PCOUNT, and an equality
+compare would then hold it for ever (R21). The 9-bit width covers the posted
+TLPs written before a waiting head and not yet picked, which all sit in the
+staging buffer (at most 224). For a Cpl it also covers the posted TLPs that pass it,
+because they keep their P/Cpl space until the Cpl leaves. An NP does not hold
+P/Cpl space, so this bound does not hold for posted TLPs that pass a waiting
+NP (see Open points).
+
+An NP head is taken as older than the Cpl head when ``(Cpl released -
+CCOUNT) mod 256 < 128``, which holds once every Cpl written before it has
+been picked. A P/Cpl entry pushed in the same core cycle as an NP entry
+counts as the older.
+
+Framer
+~~~~~~
+
+A framed TLP is the token DW, the TLP DWs (header, then payload) and the LCRC
+DW. Its framed length in DW is FLEN = h + PLEN + 2, where h is 3 or 4.
+
+Token: ``{8'hF0, 1'b0, FLEN[10:0], SEQ[11:0]}``.
+
+LCRC: CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, over the
+DW ``{20'h0, SEQ}`` and then each TLP DW, each DW fed most significant bit
+first. The LCRC DW is the final remainder inverted. ``model/trg_model.py``
+gives the reference function.
+
+Framed TLPs are packed back to back on the 16 DW lanes of ``tx_data``
+(lane k is ``tx_data[32k+31:32k]``). A TLP starts at lane 0 or in the lane
+right after an end in the same beat. A beat carries at most E ends and at
+most E starts. ``tx_start[k]`` marks a token in lane k and ``tx_end[k]`` an
+LCRC in lane k. Lanes that carry no framed TLP DW are zero. Sequence numbers
+count from 0 after a link reset and step by one for each new TLP, modulo
+4096.
+
+The framer queues up to four picks. It fetches each TLP's words from staging,
+packs them onto the lanes with the tokens, computes the LCRC of up to two
+ends a beat in two stages (lane partial CRCs, then masked sums and the
+combination) and inserts it in front of the TX output register. The TX
+register holds its beat while ``tx_ready`` is low.
+
+UpdateFC to TX latency
+^^^^^^^^^^^^^^^^^^^^^^
+
+An UpdateFC at the RX port must reach a released TLP at the TX port within 9
+link cycles. The count holds with ``tx_ready`` high and no earlier TLP in the
+framer, where the pick queue is bypassed.
+
+======  =========================================================  =============
+edge    register                                                   unit
+======  =========================================================  =============
+1       RX input register                                          dllp receiver
+2       DLLP decoded and CRC checked, credit limits updated        scheduler
+3       pick and debit, pick register with the sequence number     scheduler
+4       staging read address sampled by the macros                 framer
+5       fetch register                                             framer
+6       DW packing and token insertion                             framer
+7, 8    LCRC, lane partial CRCs then masked sums and combination   framer
+9       LCRC inserted, TX output register                          framer
+======  =========================================================  =============
+
+To keep edge 4, the first fetch of a pick that finds the framer empty is
+addressed straight from the pick register through the bank rotation and row
+increment. This is the one place where a macro input comes through more than
+one gate. The testbench run ``backpressure`` measures the count for one TLP of
+each class.
 
 Retry
------
+~~~~~
 
-Every new transmit beat is stored in the 256-beat retry buffer. An Ack with
-sequence number S purges every stored TLP up to and including S (compared
-modulo 4096 within the 2048 that can be outstanding). A Nak with sequence
-number S purges the same and then replays every unpurged TLP. A replay also
-starts when REPLAY_TIMEOUT link cycles pass with TLPs stored and no Ack or
-Nak that purges one. A replay resends the stored beats from the one that
-holds the first unpurged TLP, with the lanes before that TLP's token sent as
-zero and without start or end marks, and then resumes new TLPs. New TLPs wait
-while the retry buffer is full. An Ack or Nak for a sequence number that is
-not outstanding is ignored.
+Every new transmit beat is stored in the 256-beat retry buffer (256 x 64
+bytes = 16 KB on four 256x128 macros, one quarter of the beat each). The
+buffer stores the 512 data bits of each beat only. To find TLPs in it, each
+group of 8 beats keeps its count of tokens and the beat and lane of its first
+token (32 groups, 384 flops). A replay starts at the group that holds the
+first unpurged TLP and walks the framed lengths in the tokens to rebuild
+``tx_start`` and ``tx_end`` and to find that TLP.
+
+- An Ack with sequence number S purges every stored TLP up to and including
+  S. The purge walks one group a cycle.
+- A Nak with sequence number S purges the same and then replays every
+  unpurged TLP.
+- An Ack or Nak is accepted when S lies between the last purged TLP and the
+  last TLP sent, both included, modulo 4096. Any other is ignored. A Nak
+  naming the last purged TLP replays everything unpurged.
+- A replay also starts when REPLAY_TIMEOUT link cycles pass with TLPs stored,
+  no replay running and no Ack or Nak that purges one.
+- A replay resends the stored beats from the one that holds the first
+  unpurged TLP, with the lanes before that TLP's token sent as zero and
+  without start or end marks, and then resumes new TLPs. It starts only at a
+  TLP boundary on TX, and a Nak during a replay restarts it once the TLP
+  being replayed has ended, so that no TLP is cut.
+- New TLPs stop starting when the buffer holds 232 beats. The last 24 beats
+  let the TLPs already in the framer finish (the largest framed TLP is 134 DW,
+  under 9 beats).
+
+With at most 232 beats of at most two TLP starts each, fewer than 2048 TLPs
+are ever outstanding, so the modulo compare of sequence numbers is
+unambiguous. A start lane and start count for every beat would take 1,536
+flops. Counting per group of 8 beats costs 384 flops and a longer walk at the
+start of a replay.
+
+Registers
+~~~~~~~~~
+
+The register map, the APB timing and the reset status are given in
+``doc/interface.rst``. Core and link registers live in their own domains and
+are reached through request and acknowledge handshakes from the APB block.
+
+
+Special cases
+-------------
 
 Resets and flush
-----------------
+~~~~~~~~~~~~~~~~
 
 Each of core_rst_n, link_rst_n and apb_rst_n is asserted asynchronously and
-released through its domain's synchronizer. ``s_axis_tready`` is low while
-the core domain is in reset, and ``tx_valid`` is low while the link domain is
-in reset.
+released through its domain's reset synchronizer. All other registers use
+synchronous reset, because ASAP7's scan flops have none. No port accepts a
+transfer while the logic behind it is in reset. ``s_axis_tready`` and
+``tx_valid`` are gated by the asynchronously asserted synchronizer outputs,
+so they fall at once when their reset is asserted (R10).
 
-A reset of the core domain or the link domain starts a flush, which clears
-the crossing. During a flush the link side picks no new TLP, sends every TLP
-it has already picked (each with its sequence number, stored in the retry
-buffer), and then drops the descriptors that wait in its queues and clears
-its side of the crossing. The core side keeps decoding records, updates the
-payload history, the dictionary and the previous headers, and drops the TLPs
-that they produce. The flush ends when both domains are out of reset and both
-sides have cleared; the core side then writes again from the first word of
-the next record, and the accumulator restarts from zero.
+A reset of the core or the link domain starts a flush, which clears the
+crossing. The two sides run it as follows.
+
+Link side:
+
+1. RUN. A core reset seen in link_clk moves it to DRAIN. A link reset leaves
+   it in DRAIN.
+2. DRAIN. No new picks. The framer sends every TLP already picked, each with
+   its sequence number and stored in the retry buffer (R17). DRAIN ends when
+   the framer is idle and the pick register is empty for two cycles in a row.
+3. CLEAR, for one cycle, then HOLD with the clear still high. The stage and
+   queue contents are dropped, the FIFO read pointers and freed-row counts are
+   zeroed, the epoch is re-armed and the released counts are cleared.
+   Sequence numbers, consumed credits, credit limits and the retry buffer are
+   kept.
+4. HOLD ends when the core acknowledges, the core is out of reset and both
+   FIFO write pointers read zero. The link side then returns to RUN.
+
+Core side:
+
+1. FLUSH, entered at a core reset or when the link reset or link flush is
+   seen. The writer drops TLPs, the respacer is held clear, and the FIFO write
+   pointers, opened rows and posted count are zero. Decoding goes on, so the
+   payload history, the dictionary and the previous headers stay up to date
+   (R18).
+2. DONE, once the link is out of reset, the link flush is seen and the writer
+   is at a record start. Bit 0 of the state is the acknowledge to the link.
+   TLPs are still dropped.
+3. RUN, once the link flush falls. The writer starts again from the first
+   word of the next record, and release times count from zero.
 
 =================  ==========================================================
 reset              effect on the other domains
 =================  ==========================================================
-core_rst_n alone   Link side flushes as above; sequence numbers, credits and
-                   the retry buffer are kept. APB accesses to core registers
-                   end with an error.
-link_rst_n alone   Core side drops TLPs until the flush ends; history,
+core_rst_n alone   The link side flushes as above. Sequence numbers, credits
+                   and the retry buffer are kept. The core side loses its
+                   history, dictionary and previous headers. APB accesses to
+                   core registers end with an error.
+link_rst_n alone   The core side drops TLPs until the flush ends. History,
                    dictionary and previous headers are kept. APB accesses to
-                   link registers end with an error. link_rst_n is applied
-                   only with the controller's data link down.
-apb_rst_n alone    APB registers return to reset values. Core and link
-                   registers keep their values; traffic continues.
+                   link registers end with an error. Sequence numbers,
+                   consumed counts, the CREDIT registers and the retry buffer
+                   restart, so link_rst_n is applied only with the
+                   controller's data link down.
+apb_rst_n alone    APB registers (IRQ_ENABLE) return to reset values and the
+                   APB half of each handshake is cleared. Core and link
+                   registers keep their values and traffic continues.
 =================  ==========================================================
 
-Clocks and test
+No register shows the flush. After a reset with ``tx_ready`` high the flush
+ends about ten cycles after the later of the two domain resets is released, well
+before software can set CORE_CTRL.ENABLE again over APB. While ``tx_ready``
+is held low the drain waits, and records decoded meanwhile are dropped.
+
+If the first NP descriptor after a flush reaches the scheduler after a later
+P or Cpl descriptor (their pointers are synchronized separately), the epoch
+is taken from the later one. The NP then leaves at once and counts as late.
+
+Stalls at the crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each staging region is freed in write order, so a TLP that cannot leave holds
+the space behind it.
+
+- NP descriptors held for credit fill the NP queue (8), the NP stage (2) and
+  the NP FIFO (4 entries of 2), about 18 in all, or fewer when long NP TLPs
+  fill the 64-word region first. The writer then stalls on the next NP TLP,
+  and everything behind it in record order waits.
+- A Cpl held without credit keeps the P/Cpl space of every TLP written after
+  it. About six 512-byte posted TLPs past it fill the region and stall the
+  writer.
+- Three class heads due in one cycle leave two that cycle. The third leaves
+  a cycle late and counts in SLIP_COUNT.
+
+Collisions
+~~~~~~~~~~
+
+Where requests meet at the ports, registers or records, the outcome is given
+in the table "Where requests meet" of ``doc/interface.rst``.
+
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 3:2, longer west to east, sized for a
+utilization of 56% (standard cells and macros over the core area) at the
+floorplan, a limit of the specification set by die cost. The macro area
+comes from the LEF sizes.
+
+======================  =====  ===============  ===============  ==========
+macro                   count  size (um)        area each (um2)  area (um2)
+======================  =====  ===============  ===============  ==========
+fakeram7_64x256         2      33.25 x 46.80    1,556.1          3,112.2
+fakeregfile_128x64      8      8.36 x 33.60     280.9            2,247.2
+fakeram_256x64          2      16.72 x 42.00    702.2            1,404.5
+fakeregfile_64x64       8      8.36 x 28.00     234.1            1,872.6
+fakeram_256x128         4      16.72 x 84.00    1,404.5          5,617.9
+total                   24                                       14,254.4
+======================  =====  ===============  ===============  ==========
+
+The standard-cell area is the sum of the LEF areas of the cells in the
+synthesized netlist, and the first synthesis fixes the outline.
+``flow/floorplan.py`` computes it as follows.
+
+1. core area = (cell area + 14,254.4 um2) / 0.56
+2. width = sqrt(1.5 x core area), height = core area / width, snapped to the
+   0.054 um site and the 0.27 um row
+3. die = core plus a margin of 2.16 um (eight rows) on every side
+
+With an estimate of 9,500 um2 of cells, the core is 42,419 um2, about
+252.2 x 168.2 um. The measured cell area and the outline belong to the
+synthesis run that fixes them.
+
+The macros that lie side by side from west to east set the least width.
+They need the input buffer (33.25 um), a channel of 19 um, the two history
+columns with a rotator channel of at least 19 um between them, the
+dictionary pair with its 22 um channel, and the four retry macros with two
+19 um channels, plus the 0.3 um gaps between abutted backs and 0.5 um at the
+east edge. That is 249.7 um. At aspect 3:2 and 56% it holds for a cell area
+above about 9,050 um2. A smaller netlist needs a fixed, larger outline
+(``OUTLINE``), which lowers utilization. The staging columns and the
+dictionary share the height, which must be at least 155 um (113 um of staging
+below 42 um of dictionary).
+
+Each channel is at least 19 um wide, which gives 14 um of rows (wide enough
+to get tap cells), two 2 um halos and 1 um for snapping.
+
+Macro places
+~~~~~~~~~~~~
+
+Macros keep R0 or MY. Their pins are on M4 on one vertical edge (the west
+edge in R0), so facing columns put their pins into a shared channel.
+
+==================  ===================================================================
+macros              place
+==================  ===================================================================
+input buffer        IB0 in the south-west and IB1 in the north-west corner, MY, pins
+                    facing east toward the AXI pins
+history             two columns of four, MY and R0, facing across the rotator channel,
+                    centred north to south, so the 512-bit read fans in from both sides
+dictionary          a facing pair on the north edge with a 22 um channel, its east
+                    macro backed against the retry buffer
+staging             two facing columns of four on the south edge, under the dictionary,
+                    the east column backed against the retry buffer. The core write
+                    registers and the link read registers share the 19 um channel (R15).
+retry buffer        two facing pairs along the north edge at the east end, backs
+                    together in the middle
+==================  ===================================================================
+
+The sketch shows the macros, channels and pin groups, not to scale.
+
+::
+
+  north
+  +-------------------------------------------------------------------+
+  | IB1        H  rotator  H | D   chan   D | R  chan  R R  chan  R   |
+  |            H           H |              |    retry buffer         |
+  |            H           H +--------------+-------------------------+
+  | AXI        H           H | S   chan   S |                    TX   |  east
+  |                          | S  writer  S |                         |
+  | IB0                      | S   fetch  S |               link_clk  |
+  |                          | S          S |                    RX   |
+  +-------------------------------------------------------------------+
+  south: scan ports, resets, test_mode, scan_en, core_clk, scan_clk, apb_clk, APB
+
+Pins
+~~~~
+
+=====  =========================================  ======  =========================
+edge   pins                                       layers  span
+=====  =========================================  ======  =========================
+west   ``s_axis_*``                               M4, M6  30% to 70% of the height
+east   ``tx_*``                                   M4, M6  24% of the height up to
+                                                          4 um below the retry buffer
+east   ``link_clk``                               M4      21% of the height
+east   ``rx_*``                                   M4, M6  4% to 19% of the height
+south  ``scan_in``, ``scan_out`` (in pairs)       M5      4% to 96% of the width
+south  core_rst_n, test_mode, scan_en, core_clk,  M5      40% to 56% of the width
+       scan_clk, apb_clk, apb_rst_n
+south  ``apb_*``                                  M5      58% to 78% of the width
+south  link_rst_n                                 M5      80% of the width
+=====  =========================================  ======  =========================
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7, clocks on M4 to M7. The grid has rails on M1 and
+M2 (0.54 um pitch), straps on M5 and M6 (5.4 um pitch) and M7 (10.8 um), and
+a mesh on M8 and M9 (21.6 um) that carries power only, with the block's
+supply pins on M9. The macros have their supplies on M4 stripes, which the M5
+straps cross and connect.
+
+Implementation targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ====================================================
+target                             limit of the specification
+=================================  ====================================================
+setup                              SS, 0.63 V, 100 C, 5% OCV, all three modes
+hold                               SS and FF
+setup uncertainty                  27 ps core, 30 ps link, 300 ps APB and scan
+hold uncertainty                   8 ps
+skew                               80 ps per domain
+insertion delay                    350 ps from the clock pin, OCC included, every mode
+utilization at floorplan           56%
+threshold voltages                 LVT and SLVT, SLVT at most 32% of instances
+routing                            M1 to M7, M8 and M9 for power
+static IR drop                     3% per rail, macros at 4, 2 and 1 mW
+scan                               32 chains of at most 550 flops
+=================================  ====================================================
+
+The macros are modelled at 4 mW (256x128 and 64x256), 2 mW (256x64) and 1 mW
+(each two-clock macro), 44 mW in all.
+
+
+Flops, cells and scan
+---------------------
+
+The cell budget is 50,000 synthesized instances at E = 2. Hold, port and tree
+buffers are counted apart, by class, after each stage (R13). The scan
+capacity sets the flop budget. 32 chains of 550 flops give 17,600 places, and
+we keep the flop count under 16,800, which leaves 800 places (4.5%) for
+growth between the synthesis that is checked and the netlist that is
+stitched.
+
+=============================  ======  ======
+unit                           flops   cells
+=============================  ======  ======
+ingress                        1,300   2,600
+decoder                        2,200   8,000
+history and rotator            1,300   6,000
+rebuilder                      1,600   4,400
+respacer                       600     4,000
+stage writer and crossing      1,900   4,300
+dllp receiver and scheduler    2,400   6,000
+framer and LCRC                3,300   11,000
+retry                          1,200   2,200
+registers and test control     700     1,500
+total                          16,500  50,000
+=============================  ======  ======
+
+These are budgets. The measured counts come from ``flow/cell_counts.py`` at
+each synthesis and are kept in the run table in ``runs/``. The retry unit as
+built keeps 384 flops of start data instead of 1,536, so its share is
+smaller than budgeted.
+
+Scan flops (SDF twins) are swapped in after the floorplan and stitched after
+global placement. Chains take the domains in order from west to east, and a
+DLLx1 lockup latch stands wherever a chain changes domain. The OCC flops,
+which run on the functional clock ports, and the reset synchronizers are not
+scanned. Clock gates take their test enable from scan_en. Each chain output
+is gated by scan_en, so ``scan_out`` is 0 outside shift.
+
+
+Clocks, modes and test
+----------------------
+
+=========  =====================  ==========  ================  =================
+clock      source                 period      setup / hold      root
+                                              uncertainty
+=========  =====================  ==========  ================  =================
+core_clk   chip PLL               0.8889 ns   27 / 8 ps         OCC A
+link_clk   PCIe controller        1.0 ns      30 / 8 ps         OCC B
+apb_clk    system                 10 ns       300 / 8 ps        APB test mux
+scan_clk   tester pin             10 ns       300 / 8 ps        all three muxes
+=========  =====================  ==========  ================  =================
+
+========  =========  =======  ===============================================
+mode      test_mode  scan_en  clocks timed
+========  =========  =======  ===============================================
+func      0          0        core_clk, link_clk, apb_clk
+shift     1          1        scan_clk at every scanned register
+capture   1          0        two pulses of core_clk, then two of link_clk,
+                              through the OCC gates at full rate, and
+                              scan_clk for the APB domain
+========  =========  =======  ===============================================
+
+The clocks are asynchronous to each other. Every path between two clocks
+ends in a synchronizer or a two-clock macro and gets a bound of 888 ps with
+no hold check, in func and in capture. No mode uses clock groups to hide a
+crossing. Core-to-link paths are not timed as synchronous paths in capture,
+because the domains are asynchronous, and they keep only that bound. In
+capture they are also never clocked in the same window.
+
+Clock roots and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each OCC is an SLVT ICG on its functional clock followed by a clock mux of
+NAND2 cells, because ASAP7 has no MUX2. The mux selects scan_clk when
+``test_mode & scan_en`` is 1. The ICG enable is ``!test_mode | window``, so
+in func the gate is always open. The APB root is a NAND2 mux alone, selecting
+scan_clk while test_mode is 1. SRAM clock pins hang on their domain's
+register tree, not on a tree of their own.
+
+The insertion limit is 350 ps from the clock pin in every mode, OCC included.
+We split it as follows.
+
+===============  =======  ===================================================
+stretch          budget   basis
+===============  =======  ===================================================
+pin to OCC       40 ps    OCC A within about 60 um of the core_clk pin,
+                          scan_clk between the three roots
+OCC              50 ps    SLVT ICG 15 to 17 ps, NAND2 mux 27 to 35 ps
+tree             250 ps   clock tree to the registers and macros
+total            340 ps   10 ps under the limit
+===============  =======  ===================================================
+
+The OCC figures are the design review's estimates from the SS Liberty
+tables (R12). At the top of both ranges the OCC takes 52 ps, which the 10 ps
+left over covers.
+
+Capture sequence
+~~~~~~~~~~~~~~~~
+
+The OCC flops (a two-flop start synchronizer, the window flag, the second
+pulse flag and the done flag) run on the ungated functional clock, are held
+in reset while test_mode is 0 and are not scanned. The tester changes scan_en
+only while scan_clk is low.
+
+1. The tester shifts with scan_en high, and scan_clk reaches every scanned
+   register through the muxes.
+2. scan_en falls. OCC A synchronizes the fall, sets its window at the third
+   core_clk edge, passes the 4th and 5th core_clk edges, and sets its done
+   flag at the 5th.
+3. OCC B synchronizes OCC A's done flag into link_clk and passes the 4th and
+   5th link_clk edges after it in the same way.
+4. The tester holds scan_clk low and gives one scan_clk pulse for the APB
+   domain no earlier than the third scan_clk period after scan_en falls.
+5. scan_en rises, and the OCC flags clear within a few functional clock
+   edges. The functional clocks must run for this, or the next capture finds
+   OCC A done and gives no pulses. test_mode must not change while clocks
+   run.
+
+Each window's last pulse comes at most 5 periods after its start signal. A
+first synchronizer stage that goes metastable can add one period, so the
+windows end at most 6 x 0.889 + 6 x 1.0 = 11.3 ns after scan_en falls, or
+11.4 ns with the pin-to-OCC skew. scan_en may fall just before a scan_clk rising edge, so the k-th edge
+after it comes more than (k - 1) x 10 ns later. With k = 2 the pulse can
+come just over 10 ns after the fall, short of 11.4 ns. With k = 3 it comes
+more than 20 ns after, which is why the tester waits 3 scan_clk periods
+(R11).
+
+The OCC capture netlist simulation on the synthesized netlist (``make
+occ-capture``, zero delay, four captures with the clock phases moved between
+them) showed both windows over 9.9 ns after scan_en falls and the link window
+starting 2.8 to 3.5 ns after the core window ends. Both agree with the count
+without metastability. The last link pulse rises at most 5 x 0.889 + 5 x 1.0
+= 9.4 ns after scan_en falls and falls 0.5 ns later, and the first link pulse
+comes 3 to 4 ns after the done flag, which is 2.6 to 3.6 ns after the core
+window ends.
+
+The windows never overlap for two reasons. The domains are asynchronous, so
+no core-to-link path may be launched and captured in one window. And a
+capture pulse after a quiet shift switches a whole domain at once, so pulsing
+both domains together would double the current step on the supply, whose
+impedance peaks at the package resonance ("Exploiting Resonant Behavior to
+Reduce Inductive Noise", section 2, and "Mechanisms of Noise Generation",
+chapter 3, Power Supply Noise Coupling into the Substrate, figures 3.40 to
+3.43).
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+In test mode every reset synchronizer passes its reset port straight
+through, so the tester controls the resets directly. The reset ports are then
+bounded as data to every register behind the bypass (888 ps, no hold check),
+and the tester holds them still around each capture.
+
+
+Protocol models
 ---------------
 
-=========  =====================  ==========  =================================
-clock      source                 period      root
-=========  =====================  ==========  =================================
-core_clk   chip PLL               0.8889 ns   OCC A
-link_clk   PCIe controller        1.0 ns      OCC B
-apb_clk    system                 10 ns       APB test mux
-scan_clk   tester pin             10 ns       all three muxes
-=========  =====================  ==========  =================================
+The ordering and replay rules of the link are a main job of the block, so
+two Murphi models check them at the smallest sizes at which requests
+collide. ``model/murphi/run_models.sh`` (the ``make model`` target) compiles
+each with rumur, runs it to completion, and then runs one planted fault per
+model, which must fail. The models are not run in CI.
 
-========  =========  =======  ===========================================
-mode      test_mode  scan_en  clocks
-========  =========  =======  ===========================================
-func      0          0        core_clk, link_clk, apb_clk
-shift     1          1        scan_clk at every register
-capture   1          0        two pulses of core_clk, then two of link_clk;
-                              scan_clk for the APB domain
-========  =========  =======  ===========================================
+``model/murphi/dll_messages.m`` models the messages of the data link layer.
+A transmitter sends 5 TLPs with sequence numbers and keeps a retry buffer. A
+partner with a receive buffer of 2 header credits consumes them, returns Ack,
+Nak and UpdateFC, and both credit modes (finite and infinite) are start
+states. The link may corrupt 2 TLPs and lose 2 DLLPs. The sequence space is
+cut to 8 with at most 3 TLPs outstanding, which keeps the modulo compare of
+the real 4096 and 2048. A message that a state does not expect is an error.
 
-Each OCC is a clock gate on its functional clock followed by a mux to
-scan_clk, selected by ``test_mode & scan_en``. The tester changes scan_en
-only while scan_clk is low. In capture, OCC A synchronizes the fall of
-scan_en into core_clk with two flops, opens its gate for exactly two core_clk
-pulses, and raises its done flag. OCC B synchronizes that flag into link_clk
-with two flops and then opens its gate for exactly two link_clk pulses. The
-tester waits at least 3 scan_clk cycles (30 ns) after scan_en falls, gives
-one scan_clk pulse for the APB domain, and then raises scan_en, which clears
-both OCCs. Both windows end within 11 ns of the fall of scan_en (three core
-cycles to synchronize, two pulses, the done flop, three link cycles to
-synchronize, two pulses), so the wait leaves 19 ns of margin. The core
-pulses come on the 4th and 5th core_clk edges after scan_en falls. The OCC
-flops run on the ungated functional clocks, are reset while test_mode is 0,
-and are not scanned. In func the gates are always open. The functional
-clocks must run during shift so that the OCCs clear, and test_mode must not
-change while clocks run.
+``model/murphi/pick_pipeline.m`` models the scheduler, the staging space and
+the framer pipeline with one rule per link cycle. Each cycle the fetched TLP
+leaves, the picked one is fetched and its staging freed in write order, the
+oldest eligible head is picked and debited, the stage writer writes a new TLP
+when its region and queue have room, and the partner grants one credit of a
+class it has drained. The partner frees NP credit only after it has received
+every posted TLP written so far, the case that deadlocks a single shared
+region. The staging regions are resources of 2 (NP) and 4 (P/Cpl) units.
 
-In test mode every reset synchronizer is bypassed, so the reset ports reach
-the registers directly.
+==============  ==============================================================
+check           how
+==============  ==============================================================
+ownership       the retry buffer keeps a TLP until the partner has it, the
+                partner's buffer never overruns, the staging regions never
+                overfill
+data            every TLP the partner accepts is the next of the stream
+order           no TLP passes an older one of its class, no NP or Cpl passes
+                an older P, no TLP is delivered that was not sent
+deadlock        a done rule toggles an idle flag only when all is sent, so
+                any other state without a successor is a deadlock
+==============  ==============================================================
+
+=============================  ==========  ============================  ==========
+run                            states      result                        search
+=============================  ==========  ============================  ==========
+dll_messages                   1,536,578   no error                      2 s
+pick_pipeline                  422,889     no error                      6 s
+pick_pipeline_equal (planted)  14,980      deadlock, caught              under 1 s
+dll_messages_skip (planted)    516         range error, caught           under 1 s
+=============================  ==========  ============================  ==========
+
+In ``pick_pipeline_equal`` an NP or Cpl waits for the released posted count
+to equal its PCOUNT. In ``dll_messages_skip`` a Nak replays from the TLP after
+the oldest unacknowledged one, and the search stops when the resend rule
+writes a TLP number beyond the stream.
+
+The figures come from a run of ``model/murphi/run_models.sh`` with rumur and
+gcc on this project's machine. Each search took the time shown, and the
+whole script, with compilation, under half a minute.
+
+What they leave out:
+
+- ENDS_PER_BEAT is cut to 1 in the pipeline model (one TLP written and one
+  picked per cycle), and its queues hold 2 descriptors.
+- Data credits are not modelled, only header credits.
+- Release times are not modelled. Every queued TLP is due.
+- The crossing's synchronizer delay is not modelled. A written descriptor is
+  in its queue in the same cycle.
+- Counts in the pipeline model are not cut to a modulus, so the wrap of
+  PCOUNT and CCOUNT is not checked.
+
+What they found, and what their writer decided:
+
+- The pick pipeline model found that an equality compare of the released
+  posted count with PCOUNT holds a Cpl for ever once a P has passed it (R21).
+  The fix is the compare within half the range, and the equality compare is
+  kept as the model's planted fault. The testbench runs ``credits`` and
+  ``ordering`` hold completions for credit while posted writes pass them.
+- An Ack or Nak older than the oldest outstanding TLP is stale and is
+  ignored. The block does the same.
+- An Ack or Nak of a TLP never sent must not come from a correct partner, and
+  the model asserts so. The block ignores it, and the testbench run
+  ``replay`` sends one.
+- A replay resends TLPs without debiting their credits again, since they were
+  debited at the first send.
+
+
+Open points
+-----------
+
+This section lists what is not built, not run or not met at the time of
+writing. No synthesis, placement, routing or sign-off run is recorded in
+``runs/`` yet, so this document gives no measured area, timing, power or
+throughput.
+
+- Posted TLPs that pass an NP held for credit are freed normally, so more than
+  255 of them can pass it. ``(released - PCOUNT) mod 512`` then reaches 256
+  and the NP waits again, until 256 more posted TLPs pass or, if posted
+  traffic stops, for ever. The 9-bit bound holds only for Cpl. A simulation
+  of the scheduler unit alone, which is not kept in the repository, shows it.
+  With 255 or 600 posted TLPs passing an NP held for credit, the NP left one
+  cycle after its credit returned. With 256 or 300 it had not left 2,000
+  cycles later. No testbench run or model covers this case.
+- Likewise, more than 127 Cpl TLPs passing a waiting NP flip the CCOUNT
+  compare, so the Cpl head is then preferred to the older NP. NP and Cpl may
+  pass each other in PCIe, so only the oldest-first preference is lost.
+- The decoder checks the NP length before the header is rebuilt, so it also
+  rejects an NP record with a 9-DW payload whose 3-DW header comes from the
+  dictionary or the previous header (a legal 12-DW TLP). No PCIe NP request
+  carries more than 8 DW of payload.
+- The flow does not yet fix the places of OCC A, OCC B and the APB test mux,
+  so the pin-to-OCC budget is not yet held by a script.
+- The hand-off views other than the GDS and DEF are not yet built by the
+  Makefile (see ``doc/integration.rst``).
