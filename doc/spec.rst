@@ -201,7 +201,9 @@ row-assembly register, which lets the write masks be tied, and one 64-byte
 window is read each cycle. One read serves two copies in a cycle when their
 8-byte words fall in different banks (which always holds when the second
 source continues the first), and the two output halves are rotated each on
-its own.
+its own. When the second command of a pair cannot share the cycle of the
+first, a fill or copy is kept in a register and paired with the command after
+it, so a bank clash costs one half cycle and not a whole one.
 
 The least copy distance follows from the write latency. A payload DW reaches
 the macros at most four 64-byte rows (64 DW) after it enters the history,
@@ -237,9 +239,13 @@ that no earlier record has written gives an undefined header.
 
 The dictionary is two single-port 256x64 macros, so it gives one 4-DW entry
 (a read or a write) per core cycle. The rebuilder keeps the previous header
-of each class, a 4-way cache of recent entries and a look-ahead queue of four
+of each class, a 4-way cache of recent entries and a look-ahead queue of six
 records, and issues dictionary reads from that queue so that the port is busy
-whenever a read waits. We made these decisions in the rebuilder:
+whenever a read waits. The payload of a record reaches the stage writer two
+cycles after its header, because the history read takes longer than the
+rebuild, and the queue holds the headers that wait for it. With a queue of
+four the decoder stalled on the header side while the history starved. We
+made these decisions in the rebuilder:
 
 - A literal header takes one of cache ways 0 to 2 from the cycle it is
   accepted until its record leaves, so a dictionary write reaches the macros
@@ -263,20 +269,22 @@ record down, second across.
 =====  =====  =====  =====  =====  =====
 first  P      H      M      L      W
 =====  =====  =====  =====  =====  =====
-P      2      2      1.2    2      2
-H      2      2      1.2    2      2
-M      1.2    1.2    1      1      1
-L      2      2      1.2    1      1
-W      2      2      0.8    1      1
+P      2      2      1.6    2      2
+H      2      2      1.5    2      2
+M      1.6    1.5    1      1      1
+L      2      2      1      1      1
+W      2      2      1      1      1
 =====  =====  =====  =====  =====  =====
 
 Every pair of P, H, L and W runs at 2 a cycle except LL, LW, WL and WW, which
 share the wide literal path and run at 1. A stream that names a new,
 uncached entry in every record runs at 1 record per cycle, the rate of the
-dictionary port. The figures 1.2 and 0.8 were measured in a unit simulation
-of the rebuilder alone with each pair repeated 100 times. That simulation is
-not kept in the repository, so they are indicative. The others follow from
-the port and lane structure.
+dictionary port. In LM and WM the queued literals hold all three literal
+ways, so every miss waits for way 3 and the pair runs at 1 (1.2 and 0.8 with
+a queue of four). The figures for pairs with M were measured in a unit
+simulation of the rebuilder alone with each pair repeated 100 times. That
+simulation is not kept in the repository, so they are indicative. The others
+follow from the port and lane structure.
 
 Release times
 ~~~~~~~~~~~~~
@@ -317,7 +325,11 @@ P/Cpl    64 to 511    56      P and Cpl
 
 The stage writer joins each rebuilt header with its payload chunks and writes
 the TLP (header, then payload, two DWs a word) contiguously from an 8-byte
-boundary, up to 8 words a core cycle in one region. It pushes the TLP's
+boundary, up to 8 words a core cycle in one region. Record pairs and chunk
+pairs are formed upstream on their own and need not line up, so the writer
+takes a record pair once its first TLP is done and keeps the second record in
+a register. A writer that held the second record in its lane would stay a lane
+out of step with the chunks and write one TLP a cycle. It pushes the TLP's
 descriptor (start word, word count, DW count, payload length, class, PCOUNT
 and release time) at the edge that loads the TLP's last words into the write
 registers. The macro write follows one core cycle later, well before the
@@ -345,6 +357,13 @@ Descriptors cross in two FIFOs, one for NP and one for P/Cpl. An entry holds
 up to E = 2 descriptors with a valid bit each. One entry is written per core
 cycle and one read per link cycle, so every pointer steps by at most one code
 per source clock, which a two-flop synchronizer needs (R3).
+
+The link side takes one entry a link cycle, and 40-byte TLPs need 1.6 a
+cycle, so most P/Cpl entries must carry two descriptors. A lone P/Cpl
+descriptor therefore waits one core cycle in lane 0 of the entry at the write
+pointer. The next descriptor pushed joins it as lane 1, and the write pointer
+moves on in that cycle whatever is pushed. While an entry waits, the writer
+sees the FIFO as full when fewer than two entries are free.
 
 ============  =======  ==================================================
 FIFO          entries  pointer code
