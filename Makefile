@@ -1,0 +1,177 @@
+TOP = trg
+BUILD ?= build/$(TOP)
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+RTL_FILES ?= rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_SDC = constraints/trg_flow.sdc
+MODES = func shift capture
+SDC_FILES = $(wildcard constraints/*.sdc)
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+MACRO_KINDS = fakeram7_64x256 fakeregfile_128x64 fakeram_256x64 fakeregfile_64x64 fakeram_256x128
+MACRO_LIBS = $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lib/NLDM/$(kind).lib)
+STD_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lef/$(kind).lef)
+RESULTS = $(BUILD)/results/asap7/$(TOP)/base
+
+# Core width and height in um. Left empty, they follow from the netlist at 56% utilization.
+OUTLINE ?=
+SIGNOFF_CONFIG = signoff/trg.toml
+
+include tools/tools.mk
+include tools/netsim.mk
+.DEFAULT_GOAL := all
+
+# The platform's own list of barred cells is replaced, so it goes on the command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* DFFASRHQN*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD)) FLOORPLAN_DIR=$(abspath $(BUILD)/floorplan) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS)
+
+.PHONY: all synth floorplan place ci-flow check-floorplan check-scan check-targets-test timing picture \
+  check-grid-test early equivalence cts route final signoff clean FORCE
+
+all: place
+
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stage runs again only when the content of its inputs changes: its stamp file is rewritten
+# only when the hash of those inputs differs from the one it holds.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1) | cut -c1-64; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/stamps/synth: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES))
+
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$< flow/floorplan.py flow/macro_place.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
+	  flow/config.mk $(SDC_FILES),$(OUTLINE) $(DONT_USE))
+
+$(BUILD)/stamps/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/clock_root.tcl flow/scan_stitch.tcl flow/config.mk,$(DONT_USE))
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
+	@mkdir -p $(dir $@)
+	$(SYNTHESIZE) $(BUILD)/synth $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
+	python3 flow/cell_counts.py --verilog $@ --lef $(LEF_FILES) | tee $(BUILD)/synth/counts.txt
+
+# FLOORPLAN
+# Outline, macros and pins come from the synthesized netlist. Scan flops are swapped in after the floorplan.
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(TOP).v --lef $(LEF_FILES) --out $(BUILD)/floorplan \
+	  $(if $(OUTLINE),--outline $(OUTLINE))
+	@mkdir -p $(RESULTS)
+	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(BUILD))/floorplan.def $(PNR_RUN) flow/export_def.tcl
+	ODB_FILE=$(abspath $@) CHECK_PLACEMENT=0 $(PNR_RUN) flow/check_grid.tcl > $(BUILD)/floorplan_grid.log 2>&1 \
+	  || { grep -v '^read\|generated-by' $(BUILD)/floorplan_grid.log | tail -20; exit 1; }
+
+# PLACEMENT
+# Timing-driven global placement at SS, scan stitched by place, then repair and legal placement.
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(BUILD)/stamps/place
+	$(ORFS) do-place
+	ODB_FILE=$(abspath $@) DEF_FILE=$(abspath $(BUILD))/placed.def $(PNR_RUN) flow/export_def.tcl
+	ODB_FILE=$(abspath $@) CHECK_PLACEMENT=1 $(PNR_RUN) flow/check_grid.tcl > $(BUILD)/placed_grid.log 2>&1 \
+	  || { grep -v '^read\|generated-by' $(BUILD)/placed_grid.log | tail -20; exit 1; }
+	python3 flow/cell_counts.py --def $(BUILD)/placed.def --lef $(LEF_FILES) | tee $(BUILD)/placed_counts.txt
+	$(MAKE) --no-print-directory timing
+
+timing:
+	@mkdir -p $(BUILD)/timing
+	for mode in $(MODES); do \
+	  MODE_SDC=constraints/trg_$$mode.sdc TIMING_REPORT=$(abspath $(BUILD))/timing/$$mode.rpt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_$$mode > /dev/null || exit 1; \
+	  grep '^clock ' $(BUILD)/timing/$$mode.rpt | sed "s/^/$$mode /"; \
+	done
+
+# CHECKS
+check-floorplan: $(RESULTS)/2_floorplan.odb
+	python3 scripts/check_targets.py floorplan --def $(BUILD)/floorplan.def --lef $(LEF_FILES) \
+	  --config flow/config.mk --pdn flow/pdn.tcl
+
+check-scan: $(RESULTS)/3_place.odb
+	python3 scripts/check_targets.py placed --def $(BUILD)/placed.def --lef $(LEF_FILES) \
+	  --config flow/config.mk --pdn flow/pdn.tcl
+
+check-targets-test:
+	python3 scripts/check_targets.py selftest --cases tests/cases/check_targets --lef $(LEF_FILES) \
+	  --config flow/config.mk --pdn flow/pdn.tcl
+
+# The grid check must stop on a grid whose straps have no vias.
+check-grid-test:
+	@mkdir -p $(BUILD)
+	@DEF_FILE=tests/cases/check_grid/unconnected_supply.def LEF_FILES='$(LEF_FILES)' CHECK_PLACEMENT=1 \
+	  $(PNR_RUN) flow/check_grid.tcl > $(BUILD)/check_grid_test.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^power grid' $(BUILD)/check_grid_test.log; then \
+	    echo "PASS  unconnected_supply.def fails power grid"; \
+	  else \
+	    echo "FAIL  unconnected_supply.def was not refused"; exit 1; \
+	  fi
+
+ci-flow: place check-floorplan check-scan check-targets-test check-grid-test
+
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
+
+equivalence: $(BUILD)/eqcheck/done
+
+picture:
+	for stage in floorplan placed; do \
+	  DEF_FILE=$(abspath $(BUILD))/$$stage.def IMAGE=$(abspath $(BUILD))/$$stage.png LEF_FILES='$(LEF_FILES)' \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/save_image.tcl > $(BUILD)/$$stage.png.log 2>&1 || exit 1; \
+	done
+
+# LATER STAGES
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(BUILD)/final.def
+
+$(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,$< flow/post_cts.tcl flow/config.mk,$(DONT_USE))
+
+$(BUILD)/stamps/route: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,$< flow/config.mk,$(DONT_USE))
+
+$(BUILD)/stamps/final: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$< flow/config.mk,$(DONT_USE))
+
+$(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
+	$(ORFS) do-cts
+
+$(RESULTS)/5_route.odb: $(BUILD)/stamps/route
+	$(ORFS) do-route
+
+$(BUILD)/final.def: $(BUILD)/stamps/final
+	$(ORFS) do-final
+	ODB_FILE=$(abspath $(RESULTS))/6_final.odb DEF_FILE=$(abspath $@) $(PNR_RUN) flow/export_def.tcl
+	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+# CI
+ci:
+	bash scripts/ci.sh
+
+model:
+	bash model/murphi/run_models.sh $(BUILD)/model

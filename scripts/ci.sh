@@ -1,0 +1,47 @@
+#!/bin/bash
+# Runs the CI steps in order, keeps going past a failure, and ends with one summary line.
+set -u
+cores=${NUM_CORES:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$(date +%s)
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/      /'
+  fi
+}
+
+# FUNCTION
+step function signoff run signoff/trg.toml --only lock,design,bench --out build/signoff/ci-function -j "$cores"
+if grep -q '^mutants' signoff/ci_checks.txt 2>/dev/null; then
+  step mutants signoff run signoff/trg.toml --only mutants --out build/signoff/ci-mutants -j "$cores"
+fi
+if grep -q '^coverage' signoff/ci_checks.txt 2>/dev/null; then
+  step coverage signoff run signoff/trg.toml --only coverage --out build/signoff/ci-coverage -j "$cores"
+fi
+
+# FLOW THROUGH GLOBAL PLACEMENT
+# The equivalence check joins once it reaches a verdict in CI's time.
+if grep -q '^flow' signoff/ci_checks.txt 2>/dev/null; then
+  step flow make ci-flow NUM_CORES="$cores"
+  step early make early NUM_CORES="$cores"
+fi
+
+# OWN SCRIPTS ON BAD INPUTS
+step script-selftests make netsim-selftest check-targets-test
+
+echo "CI: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
