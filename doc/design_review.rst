@@ -65,7 +65,7 @@ run that covers it. A cover marked "open" is not yet run.
      - serious
      - Previous header kept per class, a 4-entry cache, and reads issued from
        a look-ahead queue.
-     - bench ``test=workload`` (alternating P/Cpl), ``test=headers``
+     - bench ``test=workload`` (alternating P/Cpl), ``test=dictionary``
    * - R7
      - Two copies a cycle from one 64-byte window are served one a cycle,
        which caps copy-heavy streams at 56 to 70% fill.
