@@ -18,32 +18,33 @@ PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 # power-up of the netlist. The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real build folder with its inputs one level down. Only exit 0 passes.
 EQ_TOOL ?= eqcheck
+EQ_DONE = $(BUILD)/equivalence/done
 EQ_BUDGET_S ?= 600
 EQ_JOB = python3 tools/eqcheck_job.py --ref in/ref.v --boxes in/ref.v.boxes --hints in/stages --net in/placed.v \
   --top $(TOP) --budget $(EQ_BUDGET_S) --threads $(NUM_CORES) --clocks core_clk link_clk apb_clk scan_clk \
   --libs $(STD_LIBS) $(MACRO_LIBS)
 
-$(BUILD)/eqcheck/job.yml: $(BUILD)/synth/$(TOP).v $(RESULTS)/3_place.odb $(RTL_FILES) tools/eqcheck_job.py
-	rm -rf $(BUILD)/eqcheck && mkdir -p $(BUILD)/eqcheck/in
-	set -e; folder=$$(cd $(BUILD)/eqcheck && pwd -P); \
+$(BUILD)/equivalence/job.yml: $(BUILD)/synth/$(TOP).v $(RESULTS)/3_place.odb $(RTL_FILES) tools/eqcheck_job.py
+	rm -rf $(BUILD)/equivalence && mkdir -p $(BUILD)/equivalence/in
+	set -e; folder=$$(cd $(BUILD)/equivalence && pwd -P); \
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(STD_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --threads $(NUM_CORES) --findings $$folder/in/findings.txt -o $$folder/in/ref.v $(RTL_FILES); \
 	ODB_FILE=$(abspath $(RESULTS)/3_place.odb) VERILOG_FILE=$$folder/placed_with_scan.v $(PNR_RUN) flow/export_netlist.tcl; \
 	cp -r $(BUILD)/synth/stages $$folder/in/stages; \
 	$(EQ_JOB) --netlist $$folder/placed_with_scan.v --out $$folder/job.yml
 
-$(BUILD)/eqcheck/done: $(BUILD)/eqcheck/job.yml
-	cd $$(cd $(BUILD)/eqcheck && pwd -P) && $(EQ_TOOL) --config job.yml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
-	sed -n 's/.*\(Verdict: [^:]*\).*/\1/p' $(BUILD)/eqcheck/eqcheck.log
+$(BUILD)/equivalence/done: $(BUILD)/equivalence/job.yml
+	cd $$(cd $(BUILD)/equivalence && pwd -P) && $(EQ_TOOL) --config job.yml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	sed -n 's/.*\(Verdict: [^:]*\).*/\1/p' $(BUILD)/equivalence/eqcheck.log
 	touch $@
 
 # The check must refuse the same netlist with the gate before apb_prdata[3] swapped for its complement.
 EQ_TEST_REGISTER = u_apb_regs.apb_prdata[3]
 
 .PHONY: equivalence-test
-equivalence-test: $(BUILD)/eqcheck/job.yml
-	rm -rf $(BUILD)/eqcheck_test && mkdir -p $(BUILD)/eqcheck_test/in
-	set -e; folder=$$(cd $(BUILD)/eqcheck_test && pwd -P); source=$$(cd $(BUILD)/eqcheck && pwd -P); \
+equivalence-test: $(BUILD)/equivalence/job.yml
+	rm -rf $(BUILD)/equivalence_test && mkdir -p $(BUILD)/equivalence_test/in
+	set -e; folder=$$(cd $(BUILD)/equivalence_test && pwd -P); source=$$(cd $(BUILD)/equivalence && pwd -P); \
 	cp -r $$source/in/ref.v $$source/in/ref.v.boxes $$source/in/stages $$folder/in; \
 	$(EQ_JOB) --netlist $$source/placed_with_scan.v --out $$folder/job.yml --change-gate '$(EQ_TEST_REGISTER)'; \
 	cd $$folder; status=0; $(EQ_TOOL) --config job.yml > eqcheck.log 2>&1 || status=$$?; \
