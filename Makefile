@@ -1,6 +1,8 @@
 TOP = trg
 BUILD ?= build/$(TOP)
-NUM_CORES ?= 4
+NUM_CORES ?= 8
+# The sign-off command's parallel jobs: at -j 4 a whole run fits in the machine's memory.
+SIGNOFF_JOBS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= rtl/trg_pkg.sv $(filter-out rtl/trg_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FLOW_SDC = constraints/trg_flow.sdc
@@ -14,8 +16,10 @@ LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach kind,$(MACRO_KINDS),$(PLATFORM_DIR)/lef/$(kind).lef)
 RESULTS = $(BUILD)/results/asap7/$(TOP)/base
 
-# Core width and height in um. Left empty, they follow from the netlist at 56% utilization.
-OUTLINE ?=
+# Core width and height in um, frozen with the RTL at commit d7795d3: 56% utilization of that
+# netlist's cells and macros at aspect 3:2, a die of 273.078 x 183.600 um (50,137 um2) with the
+# 2.16 um margin. Later netlists work inside it. Left empty, the outline follows the netlist.
+OUTLINE ?= 268.758 179.28
 SIGNOFF_CONFIG = signoff/trg.toml
 
 include tools/tools.mk
@@ -126,9 +130,9 @@ check-grid-test:
 ci-flow: place check-floorplan check-scan check-targets-test check-grid-test
 
 early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/signoff/early -j $(SIGNOFF_JOBS)
 
-equivalence: $(BUILD)/eqcheck/done
+equivalence: $(EQ_DONE)
 
 picture:
 	for stage in floorplan placed final; do \
@@ -191,7 +195,7 @@ views: $(BUILD)/final.def
 
 # The whole sign-off, then the project's own checks on the final database, which run either way.
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
 	  $(MAKE) --no-print-directory netlist-checks layout-counts || status=1; \
 	  exit $$status
 
