@@ -61,3 +61,14 @@ tools-present:
 	@for tool in signoff openroad verilator klayout $(SYNTH_TOOL) $(PNR_TOOL) $(NETSIM_TOOL) $(EQ_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "CI: $$tool is not installed"; exit 1; }; \
 	done
+
+# UNIT COUNTS
+# Cells, flops and inverters by unit, from a synthesis that keeps every unit's boundary.
+.PHONY: unit-counts
+unit-counts: $(BUILD)/synth/units.txt
+
+$(BUILD)/synth/units.txt: $(BUILD)/stamps/synth tools/unit_counts.tcl flow/unit_counts.py
+	@mkdir -p $(dir $@)
+	$(SYNTH_TOOL) tools/unit_counts.tcl $(BUILD)/synth/units.rpt $(TOP) $(RTL_FILES) > $(BUILD)/synth/units.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/units.log; exit 1; }
+	python3 flow/unit_counts.py $(BUILD)/synth/units.rpt | tee $@
