@@ -346,7 +346,8 @@ The sizes follow from the largest and the most frequent TLPs:
   per bank.
 - An NP TLP is at most 12 DW (48 bytes, 6 words), which the decoder enforces.
   A full NP queue of 8 takes 48 words, and the 64-word region leaves room for
-  rows that are only partly freed.
+  rows that are only partly freed. Every NP request with data fits, except a
+  long Deferrable Memory Write (see Limitations).
 - The smallest posted TLP (3-DW header and 1 DW of data) takes 2 words, so at
   most 448 / 2 = 224 posted TLPs are in the buffer at once.
 
@@ -1080,6 +1081,40 @@ What they found, and what their writer decided:
   debited at the first send.
 
 
+Limitations
+-----------
+
+We checked the NP length rule against the PCI Express Base Specification,
+Revision 6.0, Transaction Layer Specification (the request rules for
+Memory, I/O and Configuration requests, and AtomicOp requests), for every NP
+request that carries data.
+
+=====================================  ===============  ==========  ========
+NP request with data                   payload (DW)     header      accepted
+=====================================  ===============  ==========  ========
+I/O Write                              1                3 DW        yes
+Configuration Write, Type 0 and 1      1                3 DW        yes
+FetchAdd, Swap                         1 or 2           3 or 4 DW   yes
+CAS                                    2, 4 or 8        3 or 4 DW   yes
+Deferrable Memory Write, up to 8 DW    1 to 8           3 or 4 DW   yes
+Deferrable Memory Write, 9 DW          9                3 DW        literal header only
+Deferrable Memory Write, longer        10 to 128        3 or 4 DW   no
+=====================================  ===============  ==========  ========
+
+The decoder accepts an NP record whose payload is at most 8 DW, or 9 DW with
+a literal 3-DW header. The length check is made before the header is
+rebuilt, so a 9-DW record whose 3-DW header comes from the dictionary or the
+previous header is also refused. Every other NP record with data is a format
+error (CORE_ERR.FORMAT) and is skipped.
+
+The only legal TLPs refused are therefore Deferrable Memory Writes with more
+than 8 DW of payload (9 with a literal 3-DW header). This is a limitation of
+the block, because the NP region of the staging buffer holds 8 TLPs of up to
+48 bytes (Stage writer and staging buffer), and a longer NP TLP would need
+larger NP rows. Captures with such writes must be replayed with the
+writes split, or as posted writes.
+
+
 RTL freeze
 ----------
 
@@ -1094,10 +1129,6 @@ This section lists what is not built, not run or not met at the time of
 writing. Measured figures are in ``runs/runs.rst`` and in the README, each
 with the run that made it.
 
-- The decoder checks the NP length before the header is rebuilt, so it also
-  rejects an NP record with a 9-DW payload whose 3-DW header comes from the
-  dictionary or the previous header (a legal 12-DW TLP). No PCIe NP request
-  carries more than 8 DW of payload.
 - The core paths leave synthesis about 300 ps over the period, so synthesis
   relaxes the whole clock and the layout repairs close it. The respacer's lane
   prefix adder feeds its product tree. Adding both lanes' Booth rows in the
