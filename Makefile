@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-scan check-targets-test timing picture \
-  check-grid-test early equivalence views cts groute route final signoff clean FORCE
+  check-grid-test early equivalence views cts groute route final signoff clean power-modes FORCE
 
 all: place
 
@@ -192,6 +192,23 @@ views: $(BUILD)/final.def
 	  > $(VIEW_DIR)/netlist.log 2>&1
 	cp $(BUILD)/final.gds $(VIEW_DIR)/trg.gds
 	ls $(VIEW_DIR)
+
+# POWER BY MODE
+# Vectorless estimates at TT on the final database: func and capture with a tenth of the clock
+# periods toggling, shift with half of them. The workload figure comes from the sign-off.
+POWER_ACTIVITY_func = 0.1
+POWER_ACTIVITY_shift = 0.5
+POWER_ACTIVITY_capture = 0.1
+
+power-modes: $(BUILD)/final.def
+	@mkdir -p $(BUILD)/power
+	$(foreach mode,$(MODES),ODB_FILE=$(abspath $(RESULTS))/6_final.odb SPEF_FILE=$(abspath $(RESULTS))/6_final.spef \
+	  POWER_LIBS='$(call corner_libs,TT)' POWER_MODE=$(mode) POWER_ACTIVITY=$(POWER_ACTIVITY_$(mode)) \
+	  $(PNR_RUN) flow/power_modes.tcl > $(BUILD)/power/$(mode).log 2>&1 &&) true
+	@for mode in $(MODES); do \
+	  grep -q '^Total' $(BUILD)/power/$$mode.log || { echo "power-modes: no total for $$mode"; exit 1; }; \
+	  echo "$$(grep '^MODE' $(BUILD)/power/$$mode.log): $$(awk '/^Total/ {print $$5 * 1000; exit}' $(BUILD)/power/$$mode.log) mW"; \
+	done
 
 # The whole sign-off, then the project's own checks on the final database, which run either way.
 signoff: final views
