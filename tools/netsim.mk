@@ -6,6 +6,10 @@ NETSIM_THREADS ?= 2
 NETSIM_SIMULATE = $(NETSIM_TOOL) sim -nospecify --timescale 1ns/10fs --threads $(NETSIM_THREADS) \
   --build-threads $(NETSIM_THREADS) --top {top} -f {files}
 NETSIM_DIR = $(BUILD)/netsim
+# With routed delays the specify paths stay on and the SDF is laid on the bench's instance of the block,
+# with the slow corner's late delays and the fast corner's early ones: $(1) max or min, $(2) the SDF.
+netsim_simulate_sdf = $(NETSIM_TOOL) sim --timescale 1ns/10fs --threads $(NETSIM_THREADS) \
+  --build-threads $(NETSIM_THREADS) -sdf $(1):occ_capture_tb.dut=$(abspath $(2)) --top {top} -f {files}
 NETSIM_TIMEOUT ?= 600
 NETSIM_MEMORIES = $(sort $(wildcard tb/models/fake*.sv))
 NETSIM_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -102,9 +106,13 @@ netlist-checks:
 	$(FINAL_MAKE) scan-flush SCAN_DB='$(FINAL_DB)' SCAN_CHAIN_LIST='$(FINAL_CHAIN_LIST)' || failed="$$failed scan-flush"; \
 	$(FINAL_MAKE) reset-xcheck NETSIM_NETLIST=$(FINAL_DIR)/$(TOP).v || failed="$$failed reset-xcheck"; \
 	$(FINAL_MAKE) occ-capture NETSIM_NETLIST=$(FINAL_DIR)/$(TOP).v || failed="$$failed occ-capture"; \
+	for corner in SS FF; do \
+	  $(FINAL_MAKE) occ-capture-timed OCC_CORNER=$$corner TIMED_NETLIST=$(FINAL_DIR)/$(TOP).v \
+	    || failed="$$failed occ-capture-$$corner"; \
+	done; \
 	$(FINAL_MAKE) layout-report REPORT_STAGE=final REPORT_DB='$(FINAL_DB)' || failed="$$failed layout-report"; \
 	if [ -n "$$failed" ]; then echo "FAIL  netlist_checks: failed:$$failed ($(FINAL_DB))"; exit 1; fi; \
-	echo "PASS  netlist_checks: scan flush, reset, capture and layout report on $(FINAL_DB)"
+	echo "PASS  netlist_checks: scan flush, reset, capture without delays and at SS and FF, and layout report on $(FINAL_DB)"
 
 # SELF-TESTS
 # Each case under tests/cases/SCRIPT holds a small input and the verdict that the script must give on it.
