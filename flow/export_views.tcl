@@ -12,20 +12,29 @@ if {$kind eq "lef"} {
   exit
 }
 
+# PARASITICS
+if {$kind eq "spef"} {
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef $out/trg.spef
+  exit
+}
+
 # TIMING
-# One corner a session, so that no view takes another corner's delays.
+# One corner a session, so that no view takes another corner's delays. The extraction reaches the
+# timer only through read_spef, and it must come before the constraints, whose port budgets are
+# taken against the clock arrivals of the routed tree.
+read_spef $::env(VIEW_SPEF)
 set ::sdc_views 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
 
 if {$kind eq "lib"} {
   write_timing_model -library_name trg_$::env(VIEW_CORNER) $out/trg_$::env(VIEW_CORNER).lib
-} elseif {$kind eq "spef"} {
-  write_spef $out/trg.spef
 } elseif {$kind eq "sdc"} {
   write_sdc -no_timestamp $out/trg_$::env(VIEW_MODE).sdc
+} elseif {$kind eq "sdf"} {
+  write_sdf -divider . -digits 4 $out/trg_$::env(VIEW_CORNER).sdf
 } else {
   error "Unknown view $kind."
 }

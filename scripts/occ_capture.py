@@ -13,7 +13,6 @@ DOMAINS = ["core", "link", "apb"]
 FLOP = re.compile(r"^(DFF|SDF)")
 TREE_CELL = re.compile(r"^(BUF|HB|CKBUF)")
 TREE_INVERTER = re.compile(r"^(INV|CKINV)")
-TOLERANCE = 0.002                     # ns, for periods and widths in a simulation without delays
 
 
 def find_leaf(netlist, net):
@@ -74,8 +73,8 @@ def pulses(events, start, stop):
     return found, unknown
 
 
-def even(values, target):
-    return all(abs(value - target) <= TOLERANCE for value in values)
+def even(values, target, tolerance):
+    return all(abs(value - target) <= tolerance for value in values)
 
 
 def main():
@@ -95,6 +94,10 @@ def main():
     parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--apb-wait", type=int, default=3, help="scan_clk cycles from the fall of scan_en")
     parser.add_argument("--window-limit", type=float, default=11.0, help="ns from the fall of scan_en")
+    parser.add_argument("--period-tolerance", type=float, default=0.002, help="ns")
+    parser.add_argument("--width-tolerance", type=float, default=0.002, help="ns")
+    parser.add_argument("--late-edges", type=int, default=0,
+                        help="core_clk edges by which the first pulse may come later than --core-edge")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -157,12 +160,14 @@ def main():
         for domain in DOMAINS:
             for point in ("root", "leaf"):
                 seen, unknown = pulses(events[f"{domain}_{point}"], previous, fall)
-                if unknown or len(seen) != len(scan_pulses) or not even([f - r for r, f in seen], args.scan_period / 2):
+                if unknown or len(seen) != len(scan_pulses) or \
+                        not even([f - r for r, f in seen], args.scan_period / 2, args.width_tolerance):
                     problems.append(f"shift {capture}: {domain} {point} gave {len(seen)} pulses for "
                                     f"{len(scan_pulses)} of scan_clk{' and went unknown' if unknown else ''}")
         previous = rise
 
         window = {}
+        leaves = {}
         for domain in DOMAINS:
             wanted = 1 if domain == "apb" else 2
             for point in ("root", "leaf"):
@@ -173,18 +178,28 @@ def main():
                     problems.append(f"capture {capture}: {domain} {point} gave {len(seen)} pulses, not {wanted}")
                     continue
                 if domain in periods:
-                    if not even([f - r for r, f in seen], periods[domain] / 2) or \
-                            not even([seen[1][0] - seen[0][0]], periods[domain]):
-                        problems.append(f"capture {capture}: {domain} {point} pulses are not at the functional period")
+                    widths = [f - r for r, f in seen]
+                    if not even(widths, periods[domain] / 2, args.width_tolerance):
+                        problems.append(f"capture {capture}: {domain} {point} pulses of "
+                                        f"{' and '.join(f'{width:.4f}' for width in widths)} ns, not "
+                                        f"{periods[domain] / 2:.4f}")
+                    if not even([seen[1][0] - seen[0][0]], periods[domain], args.period_tolerance):
+                        problems.append(f"capture {capture}: {domain} {point} pulses {seen[1][0] - seen[0][0]:.4f} ns "
+                                        f"apart, not at the functional period {periods[domain]:.4f}")
                 if point == "root":
                     window[domain] = seen
-        if len(window) < len(DOMAINS):
+                else:
+                    leaves[domain] = seen
+        if len(window) < len(DOMAINS) or len(leaves) < len(DOMAINS):
             rows.append((capture, None))
             continue
-        # The core pulses are the 4th and 5th edges of core_clk after scan_en falls.
-        edges = [time for time, _ in events["core_clk"] if fall < time <= window["core"][0][0] + TOLERANCE]
-        if len(edges) != args.core_edge:
-            problems.append(f"capture {capture}: first core pulse on core_clk edge {len(edges)}, not {args.core_edge}")
+        # The core pulses are the 4th and 5th edges of core_clk after scan_en falls. With routed delays
+        # scan_en reaches the OCC's synchronizer late, so a fall just ahead of an edge is taken one edge later.
+        edges = [time for time, _ in events["core_clk"] if fall < time <= window["core"][0][0] + args.period_tolerance]
+        if not args.core_edge <= len(edges) <= args.core_edge + args.late_edges:
+            lead = edges[0] - fall if edges else float("nan")
+            problems.append(f"capture {capture}: first core pulse on core_clk edge {len(edges)}, not {args.core_edge} "
+                            f"(scan_en fell {lead:.3f} ns ahead of the first edge)")
         core_end = window["core"][-1][1]
         link_start, link_end = window["link"][0][0], window["link"][-1][1]
         apb_rise = window["apb"][0][0]
@@ -194,21 +209,25 @@ def main():
             problems.append(f"capture {capture}: APB pulse comes before the link window ends")
         if link_end - fall > args.window_limit:
             problems.append(f"capture {capture}: windows end {link_end - fall:.2f} ns after scan_en falls")
-        core_period = window["core"][1][0] - window["core"][0][0]
-        link_period = window["link"][1][0] - window["link"][0][0]
-        rows.append((capture, (len(edges), window["core"][0][0] - fall, core_period, link_start - core_end, link_period,
-                               link_end - fall, apb_rise - fall)))
+        core_period = leaves["core"][1][0] - leaves["core"][0][0]
+        link_period = leaves["link"][1][0] - leaves["link"][0][0]
+        core_width = max(f - r for r, f in leaves["core"])
+        link_width = max(f - r for r, f in leaves["link"])
+        rows.append((capture, (len(edges), window["core"][0][0] - fall, core_period, core_width,
+                               link_start - core_end, link_period, link_width, link_end - fall, apb_rise - fall)))
 
     # TABLE
-    print(f"{'capture':>7} {'core edge':>9} {'core from':>10} {'core period':>12} {'gap':>7} {'link period':>12} "
-          f"{'windows end':>12} {'apb pulse':>10}")
+    columns = (("core from", 10), ("core period", 12), ("core width", 11), ("gap", 7), ("link period", 12),
+               ("link width", 11), ("windows end", 12), ("apb pulse", 10))
+    print(f"{'capture':>7} {'core edge':>9} " + " ".join(f"{name:>{width}}" for name, width in columns))
     for capture, figures in rows:
         if figures is None:
             print(f"{capture:>7} {'(pulses missing)':>30}")
         else:
-            print(f"{capture:>7} {figures[0]:>9} " + " ".join(f"{value:>{width}.4f}" for value, width
-                                                             in zip(figures[1:], (10, 12, 7, 12, 12, 10))))
-    print("(ns from the fall of scan_en, and between pulses; gap from the last core fall to the first link rise)")
+            print(f"{capture:>7} {figures[0]:>9} " + " ".join(f"{value:>{width}.4f}" for value, (_, width)
+                                                             in zip(figures[1:], columns)))
+    print("(ns from the fall of scan_en at the port; periods and widths at the leaf registers' clock pins; gap at the "
+          "roots, from the last core fall to the first link rise)")
     after, _ = pulses(events["scan_clk"], previous, end_time)
     shift_pulses += len(after)
     for domain in DOMAINS:
@@ -222,7 +241,7 @@ def main():
         print(f"FAIL  {NAME}: {len(problems)} problems in {args.captures} captures, the first: {problems[0]} "
               f"({seconds:.0f} s)")
         return 1
-    latest = max(figures[5] for _, figures in rows)
+    latest = max(figures[7] for _, figures in rows)
     print(f"PASS  {NAME}: {args.captures} captures of 2 core, 2 link and 1 APB pulses, windows apart and ended "
           f"{latest:.2f} ns after scan_en fell, APB pulse {args.apb_wait} cycles after, {shift_pulses} shift pulses "
           f"at every root ({seconds:.0f} s)")

@@ -104,6 +104,16 @@ from = ["core_rst_n", "link_rst_n", "apb_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers and the tester holds the resets still around each capture"
 
+# HAND-OFF VIEWS
+# The LEF and the Liberty files of make views are kept under views/.
+[[rebuilt]]
+committed = "views/trg.lef"
+built = "build/trg/views/trg.lef"
+
+[[rebuilt]]
+committed = "views/trg_*.lib"
+built = "build/trg/views/trg_*.lib"
+
 # TESTER TIMING
 # In the test modes the tester drives and strobes the pins that no functional clock times, on scan_clk.
 [[timing.port]]
