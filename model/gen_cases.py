@@ -521,6 +521,16 @@ def run_ordering():
     capture = Capture("ordering", seed=44)
     rng = capture.rng
 
+    # case 0: eight completions of 7 rows each fill the P/Cpl region exactly while they wait
+    # for credit, and a write of 7 rows can only go into the rows that the first one frees
+    fill_plen = 109
+    for n in range(8):
+        capture.tlp(m.CPL, cpld(0x80 + n, 4 * fill_plen), random_payload(rng, fill_plen))
+    capture.tlp(m.P, mwr(0x4000, 0), random_payload(rng, 108))
+    capture.end_capture()
+    capture.info[INFO_MARKS + 2] = capture.beat()
+    capture.info[INFO_MARKS + 3] = m.data_credits(fill_plen)
+
     # case 1: 9 completions without credit, then a posted and a non-posted request
     for n in range(9):
         capture.tlp(m.CPL, cpld(n, 32), random_payload(rng, 8))
