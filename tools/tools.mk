@@ -72,3 +72,27 @@ $(BUILD)/synth/units.txt: $(BUILD)/stamps/synth tools/unit_counts.tcl flow/unit_
 	$(SYNTH_TOOL) tools/unit_counts.tcl $(BUILD)/synth/units.rpt $(TOP) $(RTL_FILES) > $(BUILD)/synth/units.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/units.log; exit 1; }
 	python3 flow/unit_counts.py $(BUILD)/synth/units.rpt | tee $@
+
+# FOUR-STATE BENCH
+# The sign-off runs the bench in two states. The simulator runs every run again in four states from
+# unknown flops, where an unknown bit inside a TLP on TX fails the run.
+BENCH_RUNS = workload backpressure credits ordering replay core_reset link_reset registers release dictionary \
+  posted_pass cpl_pass
+BENCH4_DIR = $(BUILD)/bench_four_state
+
+.PHONY: bench-four-state
+bench-four-state:
+	@rm -rf $(BENCH4_DIR) && mkdir -p $(BENCH4_DIR)
+	@for file in $(RTL_FILES) $(sort $(wildcard tb/models/*.sv)) $$(cat tb/trg_tb_files.f); do \
+	  echo $$file; done > $(BENCH4_DIR)/files.f
+	@failed=""; for run in $(BENCH_RUNS); do \
+	  timeout 600 $(NETSIM_TOOL) sim -f $(BENCH4_DIR)/files.f --cache $(BENCH4_DIR)/cache --top trg_tb --threads 1 \
+	    +test=$$run +period_ns=0.8889 > $(BENCH4_DIR)/$$run.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && tail -1 $(BENCH4_DIR)/$$run.log | grep -q '^BENCH PASS'; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run (exit $$status): $$(grep -m1 'unknown\|ERROR\|Error' $(BENCH4_DIR)/$$run.log)"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  bench_four_state:$$failed"; exit 1; fi; \
+	echo "PASS  bench_four_state: $(words $(BENCH_RUNS)) runs"
