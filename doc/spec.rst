@@ -291,13 +291,25 @@ Release times
 
 The respacer keeps a 64-bit accumulator (48 integer and 16 fraction bits, in
 link cycles). For each record, ``acc = acc + TS_DELTA x RATIO`` (RATIO is a
-16.16 register) and the release time is ``acc[63:16]``. Each record lane
-has its own multiplier tree, lane 1 multiplying the sum of both lanes'
-deltas, and each tree also adds the accumulator. The accumulator is kept in
-carry-save form, so the loop has no carry chain. The respacer registers
-RATIO once more, so a new value applies one core cycle after the register
-write. Records taken in at the first core edge after the write still use the
-old ratio.
+16.16 register) and the release time is ``acc[63:16]``. Each record lane has
+its own radix-4 Booth tree of 17 rows, which multiplies only that lane's
+delta, so no adder sits between the timestamps and the rows. The lane 0 tree
+also adds the accumulator, and its register holds the accumulated time of
+the lane 0 record. Lane 1 registers its product alone, and its release time
+is lane 0 plus that product, added after the registers. The accumulator is
+lane 0 plus the products of the later lanes of the last load.
+
+The lane registers and the accumulator are in carry-save form, so the loop
+has no carry chain. The accumulator rows enter the lane 0 tree at its third
+and last levels, where the Booth rows are already reduced, so the loop holds
+no Booth selection. After the registers, lane 0 needs one 64-bit
+carry-propagate add and lane 1 two carry-save levels ahead of it. A record's
+release time comes out with its header in the core cycle after the record
+is taken in, so the latency is unchanged.
+
+The respacer registers the Booth digits of RATIO, so a new value applies one
+core cycle after the register write. Records taken in at the first core edge
+after the write still use the old ratio.
 
 The accumulator is cleared by a core reset and held at zero while a flush
 clears the core side. While that clear is high the accumulator does not
