@@ -186,6 +186,13 @@ record gives one header command, and every record with a payload gives its
 payload commands in order. A record is decoded once the beat that holds its
 last DW has arrived, so a capture needs no trailing padding.
 
+The loop works out its step for every word of the window as a possible
+start, from the window and the usable beats alone, and the pointer then
+selects one of the 32 results. This keeps the pointer off the search for the
+second record. Payload commands are registered in port order, lane 0 first,
+so the history sees no lane mux in front of ``pay_ready``. Header commands
+still move down to lane 0 at the port.
+
 Payload history
 ~~~~~~~~~~~~~~~
 
@@ -204,6 +211,12 @@ source continues the first), and the two output halves are rotated each on
 its own. When the second command of a pair cannot share the cycle of the
 first, a fill or copy is kept in a register and paired with the command after
 it, so a bank clash costs one half cycle and not a whole one.
+
+The chunks of a cycle are planned for each pairing of the kept command with
+the input lanes, and the kept and lane registers pick one plan at the end.
+The bank map and the next append position are also formed for both possible
+second chunks, so the pairing decision only drives the last muxes in front
+of the read and position registers.
 
 The least copy distance follows from the write latency. A payload DW reaches
 the macros at most four 64-byte rows (64 DW) after it enters the history,
