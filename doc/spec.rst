@@ -186,13 +186,6 @@ record gives one header command, and every record with a payload gives its
 payload commands in order. A record is decoded once the beat that holds its
 last DW has arrived, so a capture needs no trailing padding.
 
-The loop works out its step for every word of the window as a possible
-start, from the window and the usable beats alone, and the pointer then
-selects one of the 32 results. This keeps the pointer off the search for the
-second record. Payload commands are registered in port order, lane 0 first,
-so the history sees no lane mux in front of ``pay_ready``. Header commands
-still move down to lane 0 at the port.
-
 Payload history
 ~~~~~~~~~~~~~~~
 
