@@ -26,6 +26,7 @@ step() {
 
 # FUNCTION
 step function signoff run signoff/trg.toml --only lock,design,bench --out build/signoff/ci-function -j "$cores"
+step bench-four-state make bench-four-state
 if grep -q '^mutants' signoff/ci_checks.txt 2>/dev/null; then
   step mutants signoff run signoff/trg.toml --only mutants --out build/signoff/ci-mutants -j "$cores"
 fi
