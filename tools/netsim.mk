@@ -86,6 +86,24 @@ layout-counts:
 	if [ -n "$$failed" ]; then echo "FAIL  layout_counts: report failed at$$failed (ran at$$found)"; exit 1; fi; \
 	echo "PASS  layout_counts: reports at$$found"
 
+# HOLD REPAIR BY CLASS
+# The hold buffers of one stage's database, by the class of the endpoints they serve, at one corner.
+# After the tree the wires are estimated from placement; after routing the ECO's extraction is read.
+HOLD_STAGE ?= route
+HOLD_CORNER ?= FF
+HOLD_SPEF_route = $(REPORT_RESULTS)/5_2_eco.spef
+HOLD_DB ?= $(REPORT_RESULTS)/$(REPORT_DB_$(HOLD_STAGE))
+
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(NETSIM_DIR)
+	@test -f '$(HOLD_DB)' || { echo "FAIL  hold_classes $(HOLD_STAGE): no database $(HOLD_DB)"; exit 1; }
+	@HOLD_CORNER=$(HOLD_CORNER) HOLD_DB=$(abspath $(HOLD_DB)) HOLD_LIBS='$(call corner_libs,$(HOLD_CORNER))' \
+	  HOLD_RC=$(PLATFORM_DIR)/setRC.tcl HOLD_SDC=$(FLOW_SDC) $(if $(HOLD_SPEF_$(HOLD_STAGE)),HOLD_SPEF=$(abspath $(HOLD_SPEF_$(HOLD_STAGE)))) \
+	  timeout $(NETSIM_TIMEOUT) $(PNR_EXE) -exit -no_splash -threads $(NETSIM_THREADS) scripts/hold_classes.tcl \
+	  > $(NETSIM_DIR)/hold_$(HOLD_STAGE)_$(HOLD_CORNER).log 2>&1; status=$$?; \
+	  grep -v '^read \|generated-by\|^\[INFO\|^\[WARNING' $(NETSIM_DIR)/hold_$(HOLD_STAGE)_$(HOLD_CORNER).log; exit $$status
+
 netsim: reset-xcheck occ-capture scan-flush
 
 # FINAL DATABASE
