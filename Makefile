@@ -53,11 +53,11 @@ $(BUILD)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$< flow/floorplan.py flow/macro_place.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/clock_cells.tcl \
+	$(call stamp,$< flow/floorplan.py flow/macro_place.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
 	  flow/config.mk $(SDC_FILES),$(OUTLINE) $(DONT_USE))
 
 $(BUILD)/stamps/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/clock_root.tcl flow/scan_stitch.tcl flow/config.mk,$(DONT_USE))
+	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk,$(DONT_USE))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
@@ -147,7 +147,7 @@ route: $(RESULTS)/5_route.odb
 final: $(BUILD)/final.def
 
 $(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/clock_root.tcl flow/config.mk,$(DONT_USE))
+	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_root.tcl flow/config.mk,$(DONT_USE))
 
 $(BUILD)/stamps/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< flow/config.mk flow/eco.tcl,$(DONT_USE))

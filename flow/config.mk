@@ -34,12 +34,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # CLOCK ROOTS
-# OCC A lies 60 um from the core_clk pin toward the core registers, OCC B between the link_clk
-# and scan_clk pins and the centre of the link registers, and the APB test mux by its pin.
-export POST_PDN_TCL = $(FLOW_DIR)/clock_cells.tcl
-export OCC_CORE_XY = 115 45
-export OCC_LINK_XY = 200 60
-export APB_MUX_XY = 148 12
+# Each OCC and the APB test mux are fixed after global placement, halfway from the mean of their
+# clock port pins to the mean of their registers (flow/clock_cells.tcl, run by the scan stitch).
+export CLOCK_ROOT_FRACTION = 0.5
 export REMOVE_ABC_BUFFERS = 1
 
 # ROUTING LAYERS

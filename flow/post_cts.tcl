@@ -119,10 +119,20 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# MACRO CLOCK BALANCE
-# A memory whose own buffer drives a long wire is clocked late, and one whose leaf buffer is fed
-# from higher up the tree early. The first gets a stronger buffer, the second buffers after its
-# own, until it is clocked within 10 ps of the registers of its leaf.
+# SCAN CHAINS BY LEAF
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
+# MACRO CLOCK PLACE
+# A memory needs 50 ps of hold at its inputs, which the registers of its leaf do not give. Its
+# clock buffer is therefore fed from higher up the tree, one tree buffer at a time, until its inputs
+# meet hold or their setup slack falls to the guard. A memory whose own buffer drives a long wire
+# gets a stronger buffer first. One whose inputs fall below the guard, or that is clocked more than
+# the skew room ahead of the latest register of its domain, is padded after its own buffer.
+set setup_guard 40.0                  ;# ps of setup slack left at the memory inputs, for routing
+set hold_goal 3.0                     ;# ps, HOLD_SLACK_MARGIN
+set skew_room 70.0                    ;# ps below the latest register of the domain
+
 proc clock_arrival {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {$pin eq ""} {
@@ -140,20 +150,79 @@ proc leaf_arrival {leaf} {
   return ""
 }
 
+# Worst setup and hold slack over the inputs that a memory clock pin captures. A two-clock
+# memory's read inputs begin with r and its write inputs with w, as its clocks do.
+proc input_slacks {pin} {
+  lassign [split $pin /] name clock
+  set inst [[ord::get_db_block] findInst $name]
+  set prefix [expr {$clock eq "clk" ? "" : [string index $clock 0]}]
+  set setup 1e9
+  set hold 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set term [[$iterm getMTerm] getName]
+    if {[regexp {^[rw]?clk$} $term] || ![string match "$prefix*" $term]} continue
+    set input [get_pins [string map {[ \\[ ] \\]} "$name/$term"]]
+    set late [get_property $input slack_max]
+    set early [get_property $input slack_min]
+    if {$late ne "" && $late ne "INF" && $late < $setup} { set setup $late }
+    if {$early ne "" && $early ne "INF" && $early < $hold} { set hold $early }
+  }
+  list $setup $hold
+}
+
+set domain_latest {}
+dict for {leaf root} $leaf_root {
+  set arrival [dict get $leaf_arrival $leaf]
+  if {![dict exists $domain_latest $root] || $arrival > [dict get $domain_latest $root]} {
+    dict set domain_latest $root $arrival
+  }
+}
+
 foreach {pin net leaf} $::macro_clock_taps {
   set target [leaf_arrival $leaf]
   if {$target eq ""} continue
+  set buffer [$block findInst [string map {clknet clkbuf} $net]]
   if {[clock_arrival $pin] > $target + 10} {
-    set driver [[$block findInst [string map {clknet clkbuf} $net]] swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]]
+    $buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
     estimate_parasitics -placement
   }
+  set floor [expr {[dict get $domain_latest [clock_root [[$leaf findITerm Y] getNet]]] - $skew_room}]
+
+  set climbed 0
+  while {1} {
+    lassign [input_slacks $pin] setup hold
+    if {$hold >= $hold_goal || $setup < $setup_guard} break
+    set tap [[$buffer findITerm A] getNet]
+    set parent ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set parent [$iterm getInst]
+      }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    estimate_parasitics -placement
+    if {[clock_arrival $pin] < $floor || [lindex [input_slacks $pin] 0] < $setup_guard} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $tap
+      estimate_parasitics -placement
+      break
+    }
+    incr climbed
+  }
+
   set added 0
-  while {[clock_arrival $pin] < $target - 10 && $added < 8} {
+  while {([lindex [input_slacks $pin] 0] < $setup_guard || [clock_arrival $pin] < $floor)
+      && [clock_arrival $pin] < $target - 10 && $added < 8} {
     insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_SL -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay
     estimate_parasitics -placement
     incr added
   }
-  utl::info FLW 947 "$pin at [format %.1f [clock_arrival $pin]] ps, its leaf at [format %.1f $target] ps, $added buffers added."
+  lassign [input_slacks $pin] setup hold
+  utl::info FLW 947 "$pin at [format %.1f [clock_arrival $pin]] ps, its leaf at [format %.1f $target] ps,\
+    $climbed levels up, $added buffers added, inputs at [format %.1f $setup] ps setup and [format %.1f $hold] ps hold."
 }
 
 report_clock_skew -digits 1

@@ -8,6 +8,7 @@ set gate_master [$db findMaster $::env(SCAN_OUTPUT_GATE)]
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 
 source $::env(FLOW_DIR)/clock_root.tcl
+source $::env(FLOW_DIR)/clock_cells.tcl
 
 proc place_beside {inst box} {
   set core [[ord::get_db_block] getCoreArea]
