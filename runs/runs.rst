@@ -18,6 +18,7 @@ R2   cf68d04  GDS, sign-off cut  n/a           n/a           n/a          1,318 
 R3   fb5bc4b  GDS, sign-off      5.3           0             -57.6        959       0      n/a            n/a
 R4   trial    GDS, slack only    -13.9         -0.29         -0.1         753       0      n/a            n/a
 R5   24c2a4b  GDS, sign-off      8.2           0             1.6          1,151     0      15,787         108,706 (16,502)
+R6   2283a73  clean, sign-off    8.2           0             1.6          1,151     0      15,787         108,706 (16,502)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -31,6 +32,8 @@ R5   24c2a4b  GDS, sign-off      8.2           0             1.6          1,151 
 - R1 is recorded in ``r1_first_signoff.rst`` and ``netlist_checks.rst``, R2
   to R5 in ``r2_to_r5_closure.rst``. R4 was a layout of its own with two of
   R5's three fixes; only its slack, electrical and crossings checks ran.
-- R5 is the layout of record. Its cells exclude 116,094 fill and 7,881 tap
+- R6 rebuilt R5's layout from a clean checkout and passed the whole
+  sign-off, ``record`` included (``r6_clean_signoff.rst``).
+- R5 is the layout of R6. Its cells exclude 116,094 fill and 7,881 tap
   cells; synthesis gave 85,819 cells, and instance counts by class after each
   stage are in ``r2_to_r5_closure.rst``.
