@@ -853,33 +853,54 @@ The macros are modelled at 4 mW (256x128 and 64x256), 2 mW (256x64) and 1 mW
 Flops, cells and scan
 ---------------------
 
-The cell budget is 50,000 synthesized instances at E = 2. Hold, port and tree
-buffers are counted apart, by class, after each stage (R13). The scan
-capacity sets the flop budget. 32 chains of 550 flops give 17,600 places, and
-we keep the flop count under 16,800, which leaves 800 places (4.5%) for
-growth between the synthesis that is checked and the netlist that is
-stitched.
+The planned size was 50,000 synthesized instances and 16,500 flops at E = 2.
+The table gives that plan beside the counts of the RTL after the timing
+changes of the closure runs, by unit, from a synthesis that keeps every
+unit's boundary (``make unit-counts``). The flat synthesis of the same RTL
+gives 87,253 cells and 16,520 flops. Hold, port and tree buffers are added in
+the layout and counted apart, by class, after each stage (R13).
 
-=============================  ======  ======
-unit                           flops   cells
-=============================  ======  ======
-ingress                        1,300   2,600
-decoder                        2,200   8,000
-history and rotator            1,300   6,000
-rebuilder                      1,600   4,400
-respacer                       600     4,000
-stage writer and crossing      1,900   4,300
-dllp receiver and scheduler    2,400   6,000
-framer and LCRC                3,300   11,000
-retry                          1,200   2,200
-registers and test control     700     1,500
-total                          16,500  50,000
-=============================  ======  ======
+=============================  ===========  ===========  ==============  ==============
+unit                           plan flops   plan cells   flops           cells
+=============================  ===========  ===========  ==============  ==============
+ingress                        1,300        2,600        1,350           4,528
+decoder                        2,200        8,000        775             8,066
+history and rotator            1,300        6,000        2,976           13,377
+rebuilder                      1,600        4,400        1,627           9,479
+respacer                       600          4,000        589             7,739
+stage writer and crossing      1,900        4,300        2,662           11,937
+dllp receiver and scheduler    2,400        6,000        1,673           8,501
+framer and LCRC                3,300        11,000       3,439           21,067
+retry                          1,200        2,200        1,006           4,241
+registers and test control     700          1,500        423             1,802
+total                          16,500       50,000       16,520          90,737
+=============================  ===========  ===========  ==============  ==============
 
-These are budgets. The measured counts come from ``flow/cell_counts.py`` at
-each synthesis and are kept in the run table in ``runs/``. The retry unit as
-built keeps 384 flops of start data instead of 1,536, so its share is
-smaller than budgeted.
+The corrected planned size is therefore about 88,000 synthesized cells and
+16,600 flops, and the layout adds about 20% in clock, hold, port and repair
+buffers. The excess over the plan has three main causes:
+
+- Register polarity. ASAP7's scan-compatible flop (DFFHQNx1) has only an
+  inverted output, and synthesis keeps every register at the polarity of the
+  RTL for the register-by-register checks. Of the 13,078 inverters of the
+  flat netlist, 8,051 are fed by a flop's QN pin and restore that polarity.
+- The framer's LCRC. It is computed over 16 DW a cycle with a TLP allowed to
+  start and end in any lane, which takes 8,573 cells (3,839 of them XOR
+  gates), about as many as the plan gave the whole framer.
+- Flops kept in place of memory. The history holds its row-assembly and
+  chunk registers in 2,976 flops (1,300 planned), and the crossing holds its
+  descriptor FIFO entries in 1,804 flops behind 32 clock gates. Their
+  selection logic follows, so the history and the stage writer with the
+  crossing are each about 7,400 cells over the plan.
+
+The respacer and the ingress are also larger than planned, partly because
+their critical paths were shortened by forming results in parallel (Release
+times, Ingress).
+
+The scan capacity sets the flop budget. 32 chains of 550 flops give 17,600
+places, and we keep the flop count under 16,800, which leaves 800 places
+(4.5%) for growth between the synthesis that is checked and the netlist that
+is stitched.
 
 Scan flops (SDF twins) are swapped in after the floorplan and stitched after
 global placement. Chains take the domains in order from west to east, and a
