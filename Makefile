@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place ci-flow check-floorplan check-scan check-targets-test timing picture \
-  check-grid-test early equivalence views cts groute route final signoff clean power-modes FORCE
+  check-grid-test early equivalence views cts groute route final signoff clean power-modes congestion FORCE
 
 all: place
 
@@ -139,6 +139,19 @@ picture:
 	  DEF_FILE=$(abspath $(BUILD))/$$stage.def IMAGE=$(abspath $(BUILD))/$$stage.png LEF_FILES='$(LEF_FILES)' \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/save_image.tcl > $(BUILD)/$$stage.png.log 2>&1 || exit 1; \
 	done
+
+# CONGESTION
+# Overflow by layer and region after global route, with a picture. OVERFLOW_LIMIT is the most
+# tracks over capacity that the target lets pass.
+OVERFLOW_LIMIT ?= 0
+
+congestion:
+	@test -f $(RESULTS)/5_1_grt.odb || { echo "FAIL  congestion: no global route database"; exit 1; }
+	@mkdir -p $(BUILD)/congestion
+	ODB_FILE=$(abspath $(RESULTS))/5_1_grt.odb MAP_FILE=$(abspath $(BUILD))/congestion/grt.map $(PNR_RUN) \
+	  flow/congestion_map.tcl > $(BUILD)/congestion/map.log 2>&1 || { tail -5 $(BUILD)/congestion/map.log; exit 1; }
+	python3 scripts/congestion_picture.py $(BUILD)/congestion/grt.map --image $(BUILD)/congestion/grt.png \
+	  --limit $(OVERFLOW_LIMIT)
 
 # LATER STAGES
 cts: $(RESULTS)/4_cts.odb

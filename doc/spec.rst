@@ -755,9 +755,9 @@ dictionary pair with its 22 um channel, and the four retry macros with two
 19 um channels, plus the 0.3 um gaps between abutted backs and 0.5 um at the
 east edge. That is 249.7 um. At aspect 3:2 and 56% it holds for a cell area
 above about 9,050 um2. A smaller netlist needs a fixed, larger outline
-(``OUTLINE``), which lowers utilization. The staging columns and the
-dictionary share the height, which must be at least 155 um (113 um of staging
-below 42 um of dictionary).
+(``OUTLINE``), which lowers utilization. The east staging pair lies under
+the retry buffer, so the height must hold 6.21 um of rows, 56 um of staging
+and the 84 um retry macros, 146.2 um with two channels of rows.
 
 Each channel is at least 19 um wide, which gives 14 um of rows (wide enough
 to get tap cells), two 2 um halos and 1 um for snapping.
@@ -777,9 +777,11 @@ history             two columns of four, MY and R0, facing across the rotator ch
                     centred north to south, so the 512-bit read fans in from both sides
 dictionary          a facing pair on the north edge with a 22 um channel, its east
                     macro backed against the retry buffer
-staging             two facing columns of four on the south edge, under the dictionary,
-                    the east column backed against the retry buffer. The core write
-                    registers and the link read registers share the 19 um channel (R15).
+staging             two facing pairs of columns two banks high, 6.21 um (23 rows) above
+                    the south edge. The west pair has a 19 um channel and ends where the
+                    retry buffer begins, the east pair lies one tap row further east,
+                    under the retry buffer, with a 24 um channel. The core write
+                    registers and the link read registers share each channel (R15).
 retry buffer        two facing pairs along the north edge at the east end, backs
                     together in the middle
 ==================  ===================================================================
@@ -793,10 +795,10 @@ The sketch shows the macros, channels and pin groups, not to scale.
   | IB1        H  rotator  H | D   chan   D | R  chan  R R  chan  R   |
   |            H           H |              |    retry buffer         |
   |            H           H +--------------+-------------------------+
-  | AXI        H           H | S   chan   S |                    TX   |  east
-  |                          | S  writer  S |                         |
-  | IB0                      | S   fetch  S |               link_clk  |
-  |                          | S          S |                    RX   |
+  | AXI        H           H                                     TX   |  east
+  |                              S chan S       S  chan  S            |
+  | IB0                          S chan S       S  chan  S  link_clk  |
+  |                                                              RX   |
   +-------------------------------------------------------------------+
   south: scan ports, resets, test_mode, scan_en, core_clk, scan_clk, apb_clk, APB
 

@@ -16,6 +16,8 @@ MIN_ROWS = 14.0              # narrower rows beside a macro get no tap
 MIN_GAP = MIN_ROWS + 2 * HALO + 1.0   # a micron more, for the snap of rows and macros
 ABUT = 0.3                   # between macro backs, room for the placer's move onto the track grid
 STAGING_CHANNEL = MIN_GAP
+EAST_STAGING_CHANNEL = 24.0  # 19 um left the east pair's read side over capacity at global route
+STAGING_LIFT = 6.21          # 23 rows under the staging keep the south edge open from west to east
 DICTIONARY_CHANNEL = 22.0
 RETRY_CHANNEL = MIN_GAP
 
@@ -98,26 +100,30 @@ def place_macros(width, height, sizes):
     retry_west = snap_down(second - RETRY_CHANNEL - re_w, SITE)
     places[RETRY] = [(retry_west, top, "MY"), (second, top, "R0"), (third, top, "MY"), (east, top, "R0")]
 
-    # Staging: two facing columns on the south edge, backed against the retry buffer
-    staging_east = snap_down(retry_west - ABUT - st_w, SITE)
-    staging_west = snap_down(staging_east - STAGING_CHANNEL - st_w, SITE)
-    places[STAGING] = stack(staging_west, 0.0, 4, st_h, "MY") + stack(staging_east, 0.0, 4, st_h, "R0")
+    # Staging: two facing pairs two high, a tap row apart, the west pair ending where the retry buffer begins.
+    # Columns four high left the write and read buses only M6 to cross them, and it overflowed.
+    pair_west = snap_down(retry_west - ABUT - 2 * st_w - STAGING_CHANNEL, SITE)
+    pair_east = snap_up(pair_west + 2 * st_w + STAGING_CHANNEL + MIN_GAP, SITE)
+    places[STAGING] = []
+    for west, channel in ((pair_west, STAGING_CHANNEL), (pair_east, EAST_STAGING_CHANNEL)):
+        east_column = snap_down(west + st_w + channel, SITE)
+        places[STAGING] += stack(west, STAGING_LIFT, 2, st_h, "MY") + stack(east_column, STAGING_LIFT, 2, st_h, "R0")
+    if places[STAGING][1][1] + st_h > top:
+        sys.exit("floorplan: staging and retry overlap; the outline is too low")
 
-    # Dictionary: a facing pair on the north edge over the staging columns
+    # Dictionary: a facing pair on the north edge, its east macro backed against the retry buffer
     dictionary_east = snap_down(retry_west - ABUT - di_w, SITE)
     dictionary_west = snap_down(dictionary_east - DICTIONARY_CHANNEL - di_w, SITE)
     dictionary_bottom = snap_down(height - di_h, ROW)
     places[DICTIONARY] = [(dictionary_west, dictionary_bottom, "MY"), (dictionary_east, dictionary_bottom, "R0")]
-    if places[STAGING][3][1] + st_h > dictionary_bottom:
-        sys.exit("floorplan: staging and dictionary overlap; the outline is too low")
-    if staging_west - dictionary_west < MIN_GAP:
-        sys.exit("floorplan: the rows west of the staging columns are too short for taps")
 
     # History: two facing columns round the rotator, the east one backed against the dictionary
     history_west = snap_up(ib_w + MIN_GAP, SITE)
     history_east = snap_down(dictionary_west - ABUT - hi_w, SITE)
     if history_east - history_west - hi_w < MIN_GAP:
         sys.exit("floorplan: the rotator channel is too narrow for taps; the outline is too narrow")
+    if pair_west - history_east - hi_w < MIN_GAP:
+        sys.exit("floorplan: the rows between history and staging are too short for taps")
     bottom = snap_up((height - 4 * hi_h) / 2, ROW)
     places[HISTORY] = stack(history_west, bottom, 4, hi_h, "MY") + stack(history_east, bottom, 4, hi_h, "R0")
     return places
