@@ -904,9 +904,13 @@ places, and we keep the flop count under 16,800, which leaves 800 places
 (4.5%) for growth between the synthesis that is checked and the netlist that
 is stitched.
 
-Scan flops (SDF twins) are swapped in after the floorplan and stitched after
-global placement. Chains take the domains in order from west to east, and a
-DLLx1 lockup latch stands wherever a chain changes domain. The OCC flops,
+Scan flops (SDF twins) are swapped in after the floorplan, stitched by place
+after global placement, and stitched again after the clock tree, leaf by
+leaf. Chains take the domains in order from west to east. Within a domain
+the flops of one leaf buffer stay together, and within a chain the leaves go
+from the latest clock arrival to the earliest, so that a shift between leaves
+never launches before it captures. A DLLx1 lockup latch stands wherever a
+chain changes domain. The OCC flops,
 which run on the functional clock ports, and the reset synchronizers are not
 scanned. Clock gates take their test enable from scan_en. Each chain output
 is gated by scan_en, so ``scan_out`` is 0 outside shift.
@@ -952,16 +956,19 @@ in func the gate is always open. The APB root is a NAND2 mux alone, selecting
 scan_clk while test_mode is 1. SRAM clock pins hang on their domain's
 register tree, not on a tree of their own.
 
-The flow fixes these cells before global placement: OCC A at (115, 45) um, 56
-um from the core_clk pin and toward the core registers, OCC B at (200, 60) um,
-between the link_clk and scan_clk pins and the centre of the link registers
-(204, 70), and the APB test mux at (148, 12) um beside its pin. The tree uses
-SLVT buffers. Each SRAM clock pin is taken off before the tree is built and
-then gets a buffer of its own beside the nearest leaf buffer that descends
-from its own clock net through tree buffers alone, so that it is clocked with
-those registers and stays behind the same clock gate. scan_clk is timed in the
-layout too, so that the tree builder delays its branch to the short APB tree
-and balances the three roots for shift.
+The flow places these cells after the first global placement, when the
+registers have places. Each root goes halfway along the line from the mean of
+its clock port pins to the mean of its domain's registers, on the nearest
+free row sites off the macros and their halos (``CLOCK_ROOT_FRACTION`` in
+``flow/config.mk``), so the places follow the floorplan. The tree uses SLVT
+buffers. Each SRAM clock pin is taken off before the tree is built and then
+gets a buffer of its own on its domain's tree. That buffer is moved up the
+tree one level at a time until the memory's inputs meet hold, as long as
+their setup keeps 40 ps and the memory is clocked at most 70 ps ahead of the
+latest register of its domain. This replaces about 2,000 hold buffers on the
+memory inputs. scan_clk is timed in the layout too, so that the tree builder
+delays its branch to the short APB tree and balances the three roots for
+shift.
 
 The insertion limit is 350 ps from the clock pin in every mode, OCC included.
 We split it as follows.
@@ -969,7 +976,7 @@ We split it as follows.
 ===============  =======  ===================================================
 stretch          budget   basis
 ===============  =======  ===================================================
-pin to OCC       40 ps    OCC A within about 60 um of the core_clk pin,
+pin to OCC       40 ps    each root halfway from its pins to its registers,
                           scan_clk between the three roots
 OCC              50 ps    SLVT ICG 15 to 17 ps, NAND2 mux 27 to 35 ps
 tree             250 ps   clock tree to the registers and macros
