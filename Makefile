@@ -342,8 +342,12 @@ view-checks-test:
 
 # The whole sign-off, then the project's own checks on the final database and the views, which run
 # either way.
+# SIGNOFF_FLAGS takes the sign-off command's own options, such as --record after a change that
+# moves the main figures, or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
 	  $(MAKE) --no-print-directory netlist-checks layout-counts view-checks || status=1; \
 	  exit $$status
 
