@@ -11,6 +11,8 @@ Views
 -----
 
 ``make views`` writes them from the final database into ``build/trg/views``.
+The LEF and the three Liberty files are also committed under ``views/``, and
+the sign-off's ``rebuilt`` check compares them with the ones just built.
 
 ==========  ===============================================================
 view        contents
@@ -19,8 +21,9 @@ GDS         routed layout, merged with the kit's cells (``trg.gds``)
 LEF         abstract with outline, pins, routing obstructions on M1 to M7
             and supply pins on M9 (``trg.lef``)
 Liberty     timing model at SS, TT and FF, each written in a session of its
-            own from the func constraints without the port driving cell
-            (``trg_SS.lib``, ``trg_TT.lib``, ``trg_FF.lib``)
+            own on the extracted SPEF, from the layout constraints without
+            the port driving cell (``trg_SS.lib``, ``trg_TT.lib``,
+            ``trg_FF.lib``)
 netlist     routed Verilog netlist with scan, without fill and taps
             (``trg.v``)
 SPEF        parasitics extracted from the routed wires (``trg.spef``)
@@ -28,12 +31,27 @@ SDC         one file a mode, written after the tree with the port delays as
             numbers (``trg_func.sdc``, ``trg_shift.sdc``, ``trg_capture.sdc``)
 ==========  ===============================================================
 
-Note the following before using them:
+The sign-off does not judge the Liberty against the layout, so ``make
+view-checks`` does. It times a top with one ``trg`` instance on the Liberty
+at SS and at FF and compares the setup and hold slack of 27 functional and 6
+scan ports with flat timing of the routed block, one corner a session. A
+slack may differ by 1% of its clock's period and by at most 10 ps. It also
+checks that every LEF pin lies on the layer, side and place of the routed
+DEF's pin and that the LEF size equals the die. Both were seen to fail on a
+Liberty with one arc scaled and a LEF with one pin moved (``make
+view-checks-test``).
+
+Note the following before using the views:
 
 - The kit's memories (fakeram and fakeregfile) have no layout. Their cells are
   left empty in the GDS, and the chip takes them from the kit's abstracts.
+- The Liberty comes from the layout constraints, in which test_mode and
+  scan_en are free, so that it holds the shift arcs on scan_clk beside the
+  functional ones. Some functional arcs are up to 7 ps pessimistic for it.
 - The timing models leave out path exceptions that name ``-through`` or
   ``-to`` points (the crossing bounds), so they can be tighter than the block.
+  The TT Liberty, the capture mode, the resets, test_mode and scan_en are not
+  compared by the view checks.
 - The SPEF comes from the layout tool's extraction with the kit's rules, at
   one RC corner. The sign-off command extracts its own.
 - The written SDC files name the reference register of each port budget, so
@@ -55,6 +73,69 @@ at 44 mW in all. The block is signed off alone, so this 3% is its own
 the chip budget must hold the sum of the two. The block's figure is in the
 table at the end.
 
+Pins
+----
+
+Signal pins sit on M4 and M6 on the west and east edges and on M5 on the
+south edge. The north edge has none. Positions run along the edge from the
+south-west corner, in um, from the routed DEF (``flow/pin_table.py``). Wide
+buses alternate their bits between two layers.
+
+=====  =============================  ======  =====  =====  ==============
+side   pins                           dir     layer  count  position (um)
+=====  =============================  ======  =====  =====  ==============
+west   s_axis_tvalid                  input   M4     1      55.3
+west   s_axis_tready                  output  M6     1      55.3
+west   s_axis_tkeep[30:0] even bits   input   M6     16     55.8 to 63.4
+west   s_axis_tlast                   input   M4     1      55.8
+west   s_axis_tkeep[31:1] odd bits    input   M4     16     56.3 to 63.9
+west   s_axis_tdata[254:0] even bits  input   M6     128    64.0 to 128.3
+west   s_axis_tdata[255:1] odd bits   input   M4     128    64.4 to 128.3
+south  scan_in[31:0]                  input   M5     32     10.4 to 261.7
+south  scan_out[31:0]                 output  M5     32     11.4 to 262.7
+south  core_rst_n                     input   M5     1      109.2
+south  test_mode                      input   M5     1      114.7
+south  scan_en                        input   M5     1      120.2
+south  core_clk                       input   M5     1      125.6
+south  scan_clk                       input   M5     1      136.5
+south  apb_clk                        input   M5     1      147.5
+south  apb_rst_n                      input   M5     1      152.9
+south  apb_psel                       input   M5     1      158.4
+south  apb_penable                    input   M5     1      159.0
+south  apb_pwrite                     input   M5     1      159.7
+south  apb_pready                     output  M5     1      160.4
+south  apb_pslverr                    output  M5     1      161.1
+south  apb_irq                        output  M5     1      161.7
+south  apb_paddr[11:0]                input   M5     12     162.4 to 169.7
+south  apb_pwdata[31:0]               input   M5     32     170.4 to 191.0
+south  apb_prdata[31:0]               output  M5     32     191.7 to 212.3
+south  link_rst_n                     input   M5     1      218.5
+east   rx_data[63:1] odd bits         input   M4     32     7.7 to 33.6
+east   rx_data[62:0] even bits        input   M6     32     7.8 to 34.4
+east   rx_valid                       input   M4     1      34.5
+east   link_clk                       input   M4     1      38.6
+east   tx_data[511:1] odd bits        output  M4     256    44.2 to 90.3
+east   tx_data[510:0] even bits       output  M6     256    44.2 to 90.3
+east   tx_end[15:1] odd bits          output  M4     8      90.4 to 91.7
+east   tx_end[14:0] even bits         output  M6     8      90.4 to 91.7
+east   tx_start[15:1] odd bits        output  M4     8      91.9 to 93.2
+east   tx_start[14:0] even bits       output  M6     8      91.9 to 93.2
+east   tx_valid                       output  M6     1      93.3
+east   tx_ready                       input   M4     1      93.4
+=====  =============================  ======  =====  =====  ==============
+
+The supply pins VDD and VSS are the M9 straps of the block's mesh, 1.6 um wide
+at a 21.6 um pitch over the whole block.
+
+Routing and keep-outs
+---------------------
+
+The block's signals use M1 to M7 (M2 to M7 for routing) and M8 and M9 carry
+only the supplies, so the chip routes no signal over the block and joins its
+grid to the M9 pins. The memories have a keep-out of 2 um on every side and a
+soft keep-out of 2 um before their pin edges, inside the block. The chip
+needs no keep-out round the block beyond its own rules for the M9 pins.
+
 Clocks
 ------
 
@@ -73,11 +154,13 @@ scan_clk   100 MHz     tester pin         south, 50% of the  all three muxes
 
 The four clocks are asynchronous to each other, and the chip needs no phase
 relation between them. Each root is an SLVT clock gate and a NAND2 mux (OCC A
-and OCC B) or a NAND2 mux alone (APB). OCC A is meant to sit within about 60
-um of the core_clk pin and OCC B near the centre of the link domain. The flow
-does not fix these places yet. Insertion from each clock pin to the
-registers, OCC included, is at most 350 ps in every mode, and skew at most
-80 ps per domain.
+and OCC B) or a NAND2 mux alone (APB), placed halfway from its clock pins to
+the registers of its domain. Insertion from each clock pin to the registers,
+OCC included, is at most 350 ps in every mode, and skew at most 80 ps per
+domain. The OCC controls are test_mode and scan_en: with test_mode at 0 the
+OCCs pass the functional clocks, in shift (test_mode 1, scan_en 1) every root
+passes scan_clk, and in capture (scan_en 0) each OCC gives two pulses of its
+functional clock and the APB mux one pulse of scan_clk.
 
 The chip must supply:
 
@@ -134,7 +217,11 @@ asynchronously and released inside the block through its domain's
 synchronizer in two edges, so each domain's clock must run when its reset is
 released. No reset needs a clock while it is asserted.
 
-- Any one reset may be applied alone at any time, except link_rst_n.
+- Any one reset may be applied alone at any time, except link_rst_n. A core
+  reset alone starts a flush handshake: the link side finishes the TLP on TX,
+  drops its queued descriptors and clears its side of the crossing, and the
+  core side holds its writer and respacer cleared until the acknowledge. An
+  APB access to a domain in reset ends with apb_pslverr.
 - link_rst_n is applied only while the PCIe controller's data link is down.
   It restarts sequence numbers and credits, which a partner whose link stayed
   up would not accept.
@@ -150,8 +237,13 @@ Test
 ----
 
 The block has 32 scan chains, ``scan_in[i]`` to ``scan_out[i]``, of at most
-550 flops each. They are stitched after placement, grouped by domain from west
-to east, with a lockup latch wherever a chain changes domain. The flow writes
+550 flops each. They are stitched after placement and again after the clock
+tree, grouped by domain from west to east and by clock leaf within a domain,
+with a lockup latch wherever a chain changes domain. The test sequence is
+shift with test_mode and scan_en at 1, then scan_en to 0 while scan_clk is
+low, the tester's wait of 3 scan_clk periods in which the OCCs give their
+pulses, the APB capture pulse on scan_clk, and scan_en back to 1 for the next
+shift. The flow writes
 the chain list with the placed database. Each ``scan_out`` is gated by
 scan_en, so it is 0 outside shift. The OCC flops and the reset synchronizers
 are not on the chains.
