@@ -70,7 +70,10 @@ if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_bui
   set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 $scan_outputs
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_outputs
   set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 -add_delay $apb_inputs
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $apb_inputs
+  # The layout's extraction and clock reference, taken with test_mode free, put these paths about 7 ps
+  # better than the sign-off's capture mode at FF (R8: -0.9 ps at apb_pwdata[29]). The layout keeps
+  # 10 ps of hold in hand on them; the sign-off modes keep the specification's 0.
+  set_input_delay {*}[at_mean_arrival scan_clk] -min -10 -add_delay $apb_inputs
 }
 if {$sdc_mode in {shift capture}} {
   set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $tester_inputs
