@@ -57,7 +57,7 @@ $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
 	  flow/config.mk $(SDC_FILES),$(OUTLINE) $(DONT_USE))
 
 $(BUILD)/stamps/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk,$(DONT_USE))
+	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk $(SDC_FILES),$(DONT_USE))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
@@ -160,10 +160,11 @@ route: $(RESULTS)/5_route.odb
 final: $(BUILD)/final.def
 
 $(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_root.tcl flow/config.mk,$(DONT_USE))
+	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_root.tcl flow/config.mk \
+	  $(SDC_FILES),$(DONT_USE))
 
 $(BUILD)/stamps/route: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/config.mk flow/eco.tcl,$(DONT_USE))
+	$(call stamp,$< flow/config.mk flow/eco.tcl $(SDC_FILES),$(DONT_USE))
 
 $(BUILD)/stamps/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$< flow/config.mk flow/pre_final_report.tcl,$(DONT_USE))
