@@ -19,6 +19,8 @@ R3   fb5bc4b  GDS, sign-off      5.3           0             -57.6        959   
 R4   trial    GDS, slack only    -13.9         -0.29         -0.1         753       0      n/a            n/a
 R5   24c2a4b  GDS, sign-off      8.2           0             1.6          1,151     0      15,787         108,706 (16,502)
 R6   2283a73  clean, sign-off    8.2           0             1.6          1,151     0      15,787         108,706 (16,502)
+R7   45c3936  GDS                18.1 (flow)   0             4.5 (flow)   1,982     0      n/a            n/a
+R8   dcc47a8  GDS, sign-off cut  51.3          0             -0.9         234       0      n/a            n/a
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -34,6 +36,8 @@ R6   2283a73  clean, sign-off    8.2           0             1.6          1,151 
   R5's three fixes; only its slack, electrical and crossings checks ran.
 - R6 rebuilt R5's layout from a clean checkout and passed the whole
   sign-off, ``record`` included (``r6_clean_signoff.rst``).
+- R7 and R8 carry the RTL changes after the freeze, the hold fixes and the
+  staging floorplan (``r7_r8_closure.rst``).
 - R5 is the layout of R6. Its cells exclude 116,094 fill and 7,881 tap
   cells; synthesis gave 85,819 cells, and instance counts by class after each
   stage are in ``r2_to_r5_closure.rst``.
