@@ -1177,9 +1177,15 @@ This section lists what is not built, not run or not met at the time of
 writing. Measured figures are in ``runs/runs.rst`` and in the README, each
 with the run that made it.
 
-- The core paths leave synthesis about 300 ps over the period, so synthesis
-  relaxes the whole clock and the layout repairs close it. The respacer's lane
-  prefix adder feeds its product tree. Adding both lanes' Booth rows in the
-  tree instead raised the worst core slack at global route from -47 ps to
-  +11 ps, but the extra rows left the router with about 1,400 violations at
-  the east history column's pin edge, so it was not kept.
+- Timed with ideal clocks and no wires, two rebuilder endpoints leave
+  synthesis 46.6 ps over the period, against a target of 5% (44.4 ps). The
+  rebuilder's issue step is a serial chain of locks, literal ways, tag hits,
+  victim and second record. Synthesis, which counts fan-out wires, reports
+  its worst path 240 ps over, on the same high-fanout rebuilder nets, which
+  placement buffers (R7 and R8 in ``runs/``).
+- Global route leaves 234 tracks over capacity, on M6 over the pin edges of
+  the east history column and of the staging pairs, where the target is
+  none. Detailed routing clears them (R8).
+- The RTL changed after the freeze for timing (respacer, ingress, history,
+  crossing) and for the four-state bench (stage writer). Each change has its
+  reason in its commit.
