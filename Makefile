@@ -187,8 +187,8 @@ $(BUILD)/final.def: $(BUILD)/stamps/final
 # LEF abstract, SPEF, Liberty at SS, TT and FF timed on that SPEF, netlist and one SDC a mode, from the
 # final database. The LEF and the Liberty files are also kept under views/, and the sign-off compares
 # them with these. The Liberty is written from the layout's constraints, in which test_mode and scan_en
-# are free, so that it holds the shift arcs on scan_clk beside the functional ones. The price is up to
-# 7 ps of pessimism on some functional arcs, which make view-checks bounds.
+# are free, so that it holds the shift arcs on scan_clk beside the functional ones. The select pins of the
+# clock muxes get a transition of 0 there, or their slow nets would set the clock slew at the mux outputs.
 VIEW_DIR = $(BUILD)/views
 VIEW_RUN = ODB_FILE=$(abspath $(RESULTS))/6_final.odb VIEW_DIR=$(abspath $(VIEW_DIR)) \
   VIEW_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(abspath $(VIEW_DIR))/trg.spef

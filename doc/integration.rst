@@ -47,7 +47,9 @@ Note the following before using the views:
   left empty in the GDS, and the chip takes them from the kit's abstracts.
 - The Liberty comes from the layout constraints, in which test_mode and
   scan_en are free, so that it holds the shift arcs on scan_clk beside the
-  functional ones. Some functional arcs are up to 7 ps pessimistic for it.
+  functional ones. The select pins of the clock muxes are given a transition
+  of 0 there, because the slew of their free nets would otherwise reach the
+  clocks at the mux outputs and make the model late by up to 11 ps at SS.
 - The timing models leave out path exceptions that name ``-through`` or
   ``-to`` points (the crossing bounds), so they can be tighter than the block.
   The TT Liberty, the capture mode, the resets, test_mode and scan_en are not
