@@ -131,7 +131,7 @@ estimate_parasitics -placement
 # the skew room ahead of the latest register of its domain, is padded after its own buffer.
 set setup_guard 40.0                  ;# ps of setup slack left at the memory inputs, for routing
 set hold_goal 3.0                     ;# ps, HOLD_SLACK_MARGIN
-set skew_room 70.0                    ;# ps below the latest register of the domain
+set skew_room 50.0                    ;# ps below the latest register at the tree (70 gave 89 ps of skew in R9)
 
 proc clock_arrival {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
