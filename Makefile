@@ -349,7 +349,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); status=$$?; \
-	  $(MAKE) --no-print-directory netlist-checks layout-counts view-checks || status=1; \
+	  $(MAKE) -k --no-print-directory netlist-checks layout-counts view-checks || status=1; \
 	  exit $$status
 
 clean:
