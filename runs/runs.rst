@@ -21,6 +21,8 @@ R5   24c2a4b  GDS, sign-off      8.2           0             1.6          1,151 
 R6   2283a73  clean, sign-off    8.2           0             1.6          1,151     0      15,787         108,706 (16,502)
 R7   45c3936  GDS                18.1 (flow)   0             4.5 (flow)   1,982     0      n/a            n/a
 R8   dcc47a8  GDS, sign-off cut  51.3          0             -0.9         234       0      n/a            n/a
+R9   1e112a7  clean, sign-off    23.7          0             5.5          334       0      15,262         101,132 (16,520)
+R10  24d1306  clean, release     39.1          0             2.3          262       0      15,344         101,791 (16,520)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -38,6 +40,9 @@ R8   dcc47a8  GDS, sign-off cut  51.3          0             -0.9         234   
   sign-off, ``record`` included (``r6_clean_signoff.rst``).
 - R7 and R8 carry the RTL changes after the freeze, the hold fixes and the
   staging floorplan (``r7_r8_closure.rst``).
+- R9 was the whole run with ``--record`` on the closed layout
+  (``r9_record.rst``). R10 is the release run (``r10_release.rst``); its
+  figures were recorded by a ``--record`` run of the checks that give them.
 - R5 is the layout of R6. Its cells exclude 116,094 fill and 7,881 tap
   cells; synthesis gave 85,819 cells, and instance counts by class after each
   stage are in ``r2_to_r5_closure.rst``.
