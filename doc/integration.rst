@@ -71,17 +71,33 @@ block.
 The block's static IR drop limit is 3% per rail, measured from its own M9
 pins at the power of the testbench's workload run, with the macros modelled
 at 44 mW in all. The block is signed off alone, so this 3% is its own
-(design review R14). The chip's grid adds its own drop from the bumps to those pins, and
-the chip budget must hold the sum of the two. The block's figure is in the
-table at the end.
+(design review R14). The chip's grid adds its own drop from the bumps to
+those pins, and the chip budget must hold the sum of the two. The block's
+figure is in the table at the end. It is static, and it rests on the
+memories' specified powers, so it is an estimate.
+
+Power by mode at TT:
+
+=======  ========  =============================================================
+mode     power     basis
+=======  ========  =============================================================
+func     216.1 mW  sign-off, activity of the workload run (memories estimated)
+func     175 mW    vectorless, a tenth of the clock periods toggling
+shift    26.3 mW   vectorless, half of the scan_clk periods toggling at 100 MHz
+capture  175 mW    vectorless as func, during the four functional pulses only
+=======  ========  =============================================================
+
+The vectorless figures come from ``make power-modes`` on the final database
+and are estimates for the chip's budget. Every figure that includes the
+memories rests on their typical-only views and the specification's powers.
 
 Pins
 ----
 
 Signal pins sit on M4 and M6 on the west and east edges and on M5 on the
 south edge. The north edge has none. Positions run along the edge from the
-south-west corner, in um, from the routed DEF (``flow/pin_table.py``). Wide
-buses alternate their bits between two layers.
+south-west corner, in um. The table is written by ``flow/pin_table.py`` from
+the routed DEF of R10. Wide buses alternate their bits between two layers.
 
 =====  =============================  ======  =====  =====  ==============
 side   pins                           dir     layer  count  position (um)
@@ -253,21 +269,28 @@ are not on the chains.
 Figures for the chip
 --------------------
 
-No figure below has been measured yet. Each will come from the run named
-beside it, the routed run or the testbench's workload run, and its record in
-``runs/``.
+The figures come from run R10, the layout of commit 24d1306. Slack and power
+are the sign-off's, the clock figures come from the project's layout report
+at SS with the mode's derates, and the pin capacitance from the SS Liberty.
 
-========================================================  ============  ======
-figure                                                    value         run
-========================================================  ============  ======
-die size (um)                                             not measured  routed
-core utilization at the floorplan                         not measured  routed
-instances and flops                                       not measured  routed
-mean clock insertion at the port registers, per corner    not measured  routed
-skew per domain                                           not measured  routed
-worst setup and hold slack per mode                       not measured  routed
-largest input pin capacitance                             not measured  routed
-static IR drop on VDD and VSS from the M9 pins            not measured  routed
-power at the workload, and leakage                        not measured  routed
-link fill of the workload run                             not measured  bench
-========================================================  ============  ======
+=========================================================  ==========================================
+figure                                                     value
+=========================================================  ==========================================
+die size                                                   273.078 x 183.600 um (50,137 um2)
+core utilization                                           56.8% at the floorplan (59.3% with scan
+                                                           flops), 61.9% routed
+instances and flops                                        101,791 cells without fill and taps,
+                                                           16,520 flops, 24 memories
+mean clock insertion at the port registers, SS             core_clk 298.6 ps, link_clk 292 ps
+insertion and skew per domain, SS                          core_clk 273 to 336 ps (62.7), link_clk
+                                                           275 to 315 ps (40.1), apb_clk 131 to 140
+                                                           ps (8.9), scan_clk up to 320 ps
+worst setup slack, SS / TT / FF                            func and capture +39.1 / +180.1 / +234.7
+                                                           ps, shift +190.0 / +379.6 / +478.5 ps
+worst hold slack, SS / TT / FF                             every mode +25.9 / +14.9 / +2.3 ps
+largest input pin capacitance                              25.5 fF (scan_en), 16.4 fF on data pins
+                                                           (apb_pwdata[30])
+static IR drop on VDD and VSS from the M9 pins             1.87% on VDD and 2.01% on VSS (limit 3%), static
+power at the workload, TT                                  216.1 mW, of which 164.8 mW in the
+                                                           memories (estimate), leakage 3.4 mW
+=========================================================  ==========================================
