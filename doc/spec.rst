@@ -1183,7 +1183,7 @@ with the run that made it.
   victim and second record. Synthesis, which counts fan-out wires, reports
   its worst path 240 ps over, on the same high-fanout rebuilder nets, which
   placement buffers (R7 and R8 in ``runs/``).
-- Global route leaves 234 tracks over capacity, on M6 over the pin edges of
+- Global route leaves 262 tracks over capacity (R10), on M6 over the pin edges of
   the east history column and of the staging pairs, where the target is
   none. Detailed routing clears them (R8).
 - The RTL changed after the freeze for timing (respacer, ingress, history,
