@@ -113,6 +113,13 @@ def main():
         f"threads: {args.threads}",
         "report_json: report.json",
     ]
+    # Keys that the synthesis hints ask for, such as how clock gates are compared
+    hints = Path(args.out).parent / args.hints / "hints.lec"
+    if hints.is_file():
+        for line in hints.read_text().splitlines():
+            match = re.match(r"# the job needs (\w+): (.+)$", line)
+            if match:
+                lines.append(f"{match.group(1)}: {match.group(2)}")
     Path(args.out).write_text("\n".join(lines) + "\n")
 
 

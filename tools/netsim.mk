@@ -64,11 +64,15 @@ REPORT_SDCS = $(foreach mode,$(MODES),$(mode) constraints/trg_$(mode).sdc)
 REPORT_RESULTS ?= $(RESULTS)
 REPORT_DB ?= $(REPORT_RESULTS)/$(REPORT_DB_$(REPORT_STAGE))
 
+# REPORT_TARGETS=1.2 also judges release 1.2's inverters, hold buffers and spare cells.
+REPORT_TARGETS ?=
+
 layout-report:
 	@mkdir -p $(NETSIM_DIR)
 	@test -f '$(REPORT_DB)' || { echo "FAIL  layout_report $(REPORT_STAGE): no database $(REPORT_DB)"; exit 1; }
-	@REPORT_STAGE=$(REPORT_STAGE) REPORT_DB=$(abspath $(REPORT_DB)) REPORT_LIBS='$(REPORT_LIBS)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
+	@unset REPORT_INVERTER_LIMIT; REPORT_STAGE=$(REPORT_STAGE) REPORT_DB=$(abspath $(REPORT_DB)) REPORT_LIBS='$(REPORT_LIBS)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_SDCS='$(REPORT_SDCS)' REPORT_THREADS=$(NETSIM_THREADS) \
+	  REPORT_TARGETS='$(REPORT_TARGETS)' REPORT_MISSES='$(REPORT_MISSES)' \
 	  timeout $(NETSIM_TIMEOUT) $(PNR_EXE) -exit -no_splash -threads $(NETSIM_THREADS) scripts/layout_report.tcl \
 	  > $(NETSIM_DIR)/layout_$(REPORT_STAGE).log 2>&1; status=$$?; \
 	  grep -v '^read \|generated-by\|^\[INFO' $(NETSIM_DIR)/layout_$(REPORT_STAGE).log; \
@@ -134,6 +138,7 @@ netlist-checks:
 
 # SELF-TESTS
 # Each case under tests/cases/SCRIPT holds a small input and the verdict that the script must give on it.
+# A layout report case can also hold an environment file of VAR=value words for the report.
 SELFTEST = python3 scripts/selftest_cases.py --work $(NETSIM_DIR)/selftest/$(1) --cases tests/cases/$(1) --command
 CASE_MODELS = $(KIT_MODELS) --netlist {case}/trg.v --out {work}/cells.v
 
@@ -145,7 +150,8 @@ netsim-selftest:
 	$(call SELFTEST,scan_flush) "$(CASE_MODELS) && python3 scripts/scan_flush.py --netlist {case}/trg.v \
 	  --chain-list {case}/scan_chains.txt --models {work}/cells.v --bench tb/netlist/scan_flush_tb.sv --work {work} \
 	  --simulate '$(NETSIM_SIMULATE)'"
-	$(call SELFTEST,layout_report) "REPORT_STAGE=\$$(cat {case}/stage) REPORT_DEF={case}/design.def \
+	$(call SELFTEST,layout_report) "env -u REPORT_TARGETS -u REPORT_INVERTER_LIMIT -u REPORT_MISSES \$$(test -f {case}/environment && cat {case}/environment) \
+	  REPORT_STAGE=\$$(cat {case}/stage) REPORT_DEF={case}/design.def \
 	  REPORT_LEFS='$(LEF_FILES)' REPORT_LIBS='$(STD_LIBS)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  REPORT_SDCS=\"func {case}/func.sdc \$$(test -f {case}/shift.sdc && echo shift {case}/shift.sdc)\" \

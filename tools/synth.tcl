@@ -31,10 +31,26 @@ flow_source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* DFFASRHQN*}
 
 # REGISTERS
-# Every register of the RTL stays under its own name and polarity, for the register-by-register checks.
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Every register of the RTL stays under its own name, for the register-by-register checks. Release 1.0
+# also keeps each one at the RTL's polarity; SYNTH_POLARITY=free lets a register store the complement,
+# so that the inverter behind a flop with only QN goes.
+if {[info exists ::env(SYNTH_POLARITY)] && $::env(SYNTH_POLARITY) eq "free"} {
+  set_register_policy free
+  set_keep_registers
+} else {
+  set_register_policy keep
+  set_keep_registers
+  set_design_rules -same_polarity
+}
+
+# CLOCK GATES
+# SYNTH_CLOCK_GATE names the gate cell that turns register enables into clock gates, for sets of at
+# least SYNTH_CLOCK_GATE_BITS bits. Layout ties each new gate's test enable to scan_en.
+set gating [expr {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""}]
+if {$gating} {
+  unset_dont_use $::env(SYNTH_CLOCK_GATE)
+  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_BITS)
+}
 
 # DESIGN
 read_rtl -top $top {*}$sources
@@ -46,3 +62,7 @@ report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 write_netlist -flat $out_dir/$top.v
+write_register_record -flat -stored $out_dir/registers.txt
+if {$gating} {
+  write_hints $out_dir/hints
+}

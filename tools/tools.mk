@@ -9,7 +9,11 @@ PNR_EXE := $(shell command -v $(PNR_TOOL))
 # The core paths leave synthesis about 300 ps over the period, so the repairs run at high effort,
 # which costs seconds a stage at this size.
 PNR_EFFORT ?= high
-ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr SKIP_REPORT_METRICS=1 PNR_EFFORT=$(PNR_EFFORT)
+# Where a release repairs hold with the delay cells, the router's repair pads only the paths that miss
+# the margin, not those that meet it narrowly.
+HOLD_REPAIR_OPTIONS ?= -hold_missed_only
+ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr SKIP_REPORT_METRICS=1 PNR_EFFORT=$(PNR_EFFORT) \
+  HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 
 # EQUIVALENCE
@@ -20,6 +24,8 @@ PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 EQ_TOOL ?= eqcheck
 EQ_DONE = $(BUILD)/equivalence/done
 EQ_BUDGET_S ?= 600
+# The synthesis folder whose files guide the proof: its stages, or with clock gating its hints
+EQ_HINTS ?= stages
 EQ_JOB = python3 tools/eqcheck_job.py --ref in/ref.v --boxes in/ref.v.boxes --hints in/stages --net in/placed.v \
   --top $(TOP) --budget $(EQ_BUDGET_S) --threads $(NUM_CORES) --clocks core_clk link_clk apb_clk scan_clk \
   --libs $(STD_LIBS) $(MACRO_LIBS)
@@ -30,7 +36,7 @@ $(BUILD)/equivalence/job.yml: $(BUILD)/synth/$(TOP).v $(RESULTS)/3_place.odb $(R
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(STD_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --threads $(NUM_CORES) --findings $$folder/in/findings.txt -o $$folder/in/ref.v $(RTL_FILES); \
 	ODB_FILE=$(abspath $(RESULTS)/3_place.odb) VERILOG_FILE=$$folder/placed_with_scan.v $(PNR_RUN) flow/export_netlist.tcl; \
-	cp -r $(BUILD)/synth/stages $$folder/in/stages; \
+	cp -r $(BUILD)/synth/$(EQ_HINTS) $$folder/in/stages; \
 	$(EQ_JOB) --netlist $$folder/placed_with_scan.v --out $$folder/job.yml
 
 $(BUILD)/equivalence/done: $(BUILD)/equivalence/job.yml
