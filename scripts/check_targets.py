@@ -119,6 +119,10 @@ def lef_library(paths):
 def make_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        # A release's settings include release 1.0's, named from the including file's folder.
+        included = re.match(r"\s*include\s+(?:\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\))?(\S+\.mk)\s*$", line)
+        if included and "$" not in included.group(1):
+            settings.update(make_settings(Path(path).parent / included.group(1)))
         match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()

@@ -18,6 +18,7 @@ if {[catch {
   source $::env(HOLD_RC)
   set_wire_rc -clock -layer M5
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
 
   # The layout's own constraints, as the repair after the tree reads them.
   set ::clock_tree_built 1
@@ -123,16 +124,21 @@ if {[catch {
   }
 
   set buffer_count [dict create]
+  set buffer_area [dict create]
   set served [dict create]
   set unclassed 0
+  set unclassed_area 0.0
   set hold_buffers 0
   foreach class $classes {
     dict set buffer_count $class 0
+    dict set buffer_area $class 0.0
     dict set served $class {}
   }
   foreach inst [$block getInsts] {
     if {![is_hold_buffer $inst]} continue
     incr hold_buffers
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set pending [list [[$inst getFirstOutput] getNet]]
     set ends {}
     set port_end 0
@@ -167,29 +173,35 @@ if {[catch {
     if {[llength $ends] == 0} {
       if {$port_end} {
         dict incr buffer_count ports
+        dict set buffer_area ports [expr {[dict get $buffer_area ports] + $area}]
       } else {
         incr unclassed
+        set unclassed_area [expr {$unclassed_area + $area}]
       }
       continue
     }
     set worst [lindex [lsort -real -index 2 $ends] 0]
-    dict incr buffer_count [lindex $worst 1]
-    dict set served [lindex $worst 1] [lindex $worst 0] 1
+    set class [lindex $worst 1]
+    dict incr buffer_count $class
+    dict set buffer_area $class [expr {[dict get $buffer_area $class] + $area}]
+    dict set served $class [lindex $worst 0] 1
   }
 
   # REPORT
   # Endpoints are those that the class's buffers serve, with their slack as the design stands.
   puts [format "hold classes at %s: %d hold buffers, worst setup %.1f ps, worst hold %.1f ps" \
     $corner $hold_buffers [worst_slack -max] [worst_slack -min]]
-  puts [format "  %-12s %8s %10s %14s" class buffers endpoints "worst hold ps"]
+  puts [format "  %-12s %8s %10s %10s %14s" class buffers "area um2" endpoints "worst hold ps"]
   foreach class $classes {
     set lows [lmap key [dict keys [dict get $served $class]] {dict get $endpoint_slacks $key}]
     set worst [expr {[llength $lows] ? [tcl::mathfunc::min {*}$lows] : "n/a"}]
-    puts [format "  %-12s %8d %10d %14s" $class [dict get $buffer_count $class] \
+    puts [format "  %-12s %8d %10.2f %10d %14s" $class [dict get $buffer_count $class] [dict get $buffer_area $class] \
       [dict size [dict get $served $class]] [expr {$worst eq "n/a" ? $worst : [format %.1f $worst]}]]
   }
-  puts [format "  %-12s %8d" unclassed $unclassed]
+  puts [format "  %-12s %8d %10.2f" unclassed $unclassed $unclassed_area]
   set total [tcl::mathop::+ {*}[dict values $buffer_count]]
+  set total_area [expr {[tcl::mathop::+ {*}[dict values $buffer_area]] + $unclassed_area}]
+  puts [format "  %-12s %8d %10.2f" total [expr {$total + $unclassed}] $total_area]
   if {$total + $unclassed != $hold_buffers} {
     error "$hold_buffers hold buffers, but $total classed and $unclassed unclassed"
   }

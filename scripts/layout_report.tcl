@@ -13,8 +13,51 @@ set utilization_target 56.0           ;# percent of the core, at the floorplan
 set utilization_tolerance 2.0
 set slvt_limit 32.0                   ;# percent of instances
 
+# RELEASE 1.2 TARGETS
+# Judged only when REPORT_TARGETS is 1.2, so earlier releases keep their verdicts.
+set targets [expr {[info exists ::env(REPORT_TARGETS)] ? $::env(REPORT_TARGETS) : ""}]
+if {$targets ni {"" 1.2}} {
+  puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2"
+  exit 1
+}
+set inverter_limit 10000              ;# after routing
+set hold_buffer_limit 2000
+set r11_hold_area 257.69              ;# um2 of hold buffers in R11's final database (release 1.1)
+set hold_area_share 60.0              ;# percent of R11's area, to stay below
+set spare_share_low 0.8               ;# percent of the other standard cells
+set spare_share_high 2.0
+set spare_reach 30.0                  ;# um from a register's centre to the nearest group's centre
+
+# Ten thousand inverters make no small test case, so a case can lower the limit.
+if {[info exists ::env(REPORT_INVERTER_LIMIT)]} {
+  set inverter_limit $::env(REPORT_INVERTER_LIMIT)
+  if {![string is integer -strict $inverter_limit]} {
+    puts "FAIL  layout_report $stage: REPORT_INVERTER_LIMIT $inverter_limit is not a count"
+    exit 1
+  }
+}
+
+# A release target that is missed after its attempts stands as a listed miss (REPORT_MISSES, from
+# the release's rows in signoff/pending): it is printed as MISS and fails nothing. A listed miss that
+# is met fails, so that its row goes.
+set misses [expr {[info exists ::env(REPORT_MISSES)] ? $::env(REPORT_MISSES) : ""}]
+set missed {}
+
 set failures {}
 set checks {}
+proc judge_target {name ok figure} {
+  set key [string map {" " _} $name]
+  if {$key ni $::misses} {
+    return [judge $name $ok $figure]
+  }
+  if {$ok} {
+    return [judge $name 0 "$figure, met but listed as a miss"]
+  }
+  lappend ::checks $name
+  lappend ::missed "$name $figure"
+  return MISS
+}
+
 proc judge {name ok figure} {
   lappend ::checks $name
   if {!$ok} {
@@ -127,6 +170,7 @@ if {[catch {
     set cell [$master getName]
     set name [$inst getName]
     if {[$master getType] eq "BLOCK"} { return macros }
+    if {[regexp {^spare_g\d+_} $name]} { return spares }
     if {[regexp {^TAPCELL} $cell]} { return taps }
     if {[regexp {^(FILLER|DECAP)} $cell]} { return fill }
     if {[regexp {^(DFF|SDF|ASYNC_DFF)} $cell]} { return flops }
@@ -149,7 +193,7 @@ if {[catch {
   }
 
   set classes {logic flops latches "clock gates" ties "clock tree buffers" "hold buffers" "port buffers"
-    "other buffers" inverters macros taps fill}
+    "other buffers" inverters spares macros taps fill}
   set count [dict create]
   foreach class $classes {
     dict set count $class 0
@@ -158,10 +202,26 @@ if {[catch {
   set planned_area 0.0
   set standard 0
   set slvt 0
+  set hold_area 0.0
+  set spares {}
+  set registers {}
   foreach inst [$block getInsts] {
     set class [instance_class $inst]
     dict incr count $class
     set master [$inst getMaster]
+    if {$class in {spares flops}} {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$class eq "flops"} {
+        lappend registers [list [$inst getName] $x $y]
+      } else {
+        lappend spares [list $inst $x $y]
+      }
+    }
+    if {$class eq "hold buffers"} {
+      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
     if {$class ne "fill"} {
       set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       set placed_area [expr {$placed_area + $area}]
@@ -198,6 +258,7 @@ if {[catch {
   }
   puts [format "  %-20s %8d" total [llength [$block getInsts]]]
   puts [format "  %-20s %8d" "flop count" [dict get $count flops]]
+  puts [format "  %-20s %8.1f" "hold buffers, um2" $hold_area]
 
   puts "LIMITS"
   set verdict [judge "SLVT share" [expr {$slvt_share <= $slvt_limit}] [format "%.1f%%" $slvt_share]]
@@ -209,6 +270,181 @@ if {[catch {
       $utilization_target $utilization_tolerance $verdict]
   }
   puts [format "  %-34s %8.1f %%  (cells, taps and macros)" "utilization of the core" $utilization]
+
+  # One line of the target tables, with its verdict when it is judged
+  proc show {label figure note {verdict ""}} {
+    puts [string trimright [format "  %-34s %8s    %-44s %s" $label $figure $note $verdict]]
+  }
+
+  if {$targets ne ""} {
+    puts "RELEASE $targets TARGETS"
+    set inverters [dict get $count inverters]
+    if {$stage in {route final}} {
+      set verdict [judge_target inverters [expr {$inverters <= $inverter_limit}] "$inverters (limit $inverter_limit)"]
+      show inverters $inverters "at most $inverter_limit" $verdict
+    } else {
+      show inverters $inverters "judged after routing"
+    }
+    set holds [dict get $count "hold buffers"]
+    set verdict [judge_target "hold buffers" [expr {$holds <= $hold_buffer_limit}] "$holds (limit $hold_buffer_limit)"]
+    show "hold buffers" $holds "at most $hold_buffer_limit" $verdict
+    set hold_area_limit [expr {$r11_hold_area * $hold_area_share / 100.0}]
+    set verdict [judge_target "hold buffer area" [expr {$hold_area < $hold_area_limit}] \
+      [format "%.1f um2 (limit %.1f)" $hold_area $hold_area_limit]]
+    show "hold buffer area, um2" [format %.1f $hold_area] \
+      [format "below %.1f, %.0f %% of R11's %.1f" $hold_area_limit $hold_area_share $r11_hold_area] $verdict
+  }
+
+  # SPARE CELLS
+  # A group is every spare with the same token after spare_. Its centre is the mean of its cells'
+  # centres, and every register must lie within reach of some group's centre.
+  set spare_count [dict get $count spares]
+  set spares_shown [expr {$spare_count > 0 || $targets ne ""}]
+  if {$spares_shown} {
+    puts "SPARES AFTER $stage"
+  }
+  if {$spares_shown && $stage eq "floorplan"} {
+    show spares $spare_count "not judged before placement"
+  } elseif {$spares_shown} {
+    set others [expr {$standard - $spare_count}]
+    set spare_share [expr {$others > 0 ? 100.0 * $spare_count / $others : 0.0}]
+    set verdict ""
+    if {$targets ne ""} {
+      set ok [expr {$spare_share >= $spare_share_low && $spare_share <= $spare_share_high}]
+      set verdict [judge "spare share" $ok [format "%.2f%% of %d cells" $spare_share $others]]
+    }
+    show spares $spare_count [format "%.2f %% of %d cells, %.1f to %.1f %%" $spare_share $others \
+      $spare_share_low $spare_share_high] $verdict
+
+    set groups [dict create]
+    foreach spare $spares {
+      regexp {^spare_(g\d+)_} [[lindex $spare 0] getName] -> group
+      dict lappend groups $group $spare
+    }
+    set verdict ""
+    if {$targets ne ""} {
+      set verdict [judge "spare groups" [expr {[dict size $groups] > 0}] none]
+    }
+    show "spare groups" [dict size $groups] "" $verdict
+
+    # A spare flop counts for the clock that the timer brings to its clock pin in func mode. One far
+    # from its domain's tree has its clock pin tied low instead, and counts for the domain that its
+    # name gives. Buffers, inverters and the tie cell are not the group's logic gate.
+    if {$targets ne "" && [dict size $groups]} {
+      set func_sdc ""
+      foreach {mode sdc} $::env(REPORT_SDCS) {
+        if {$mode eq "func"} {
+          set func_sdc $sdc
+        }
+      }
+      if {$func_sdc eq ""} {
+        error "no func mode among REPORT_SDCS to clock the spare flops"
+      }
+      read_sdc $func_sdc
+      set lacking [dict create gate {} core_clk {} link_clk {}]
+      set tied_flops 0
+      proc tied_low {net} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+          }
+        }
+        return 0
+      }
+      dict for {group members} $groups {
+        set found [dict create gate 0 core_clk 0 link_clk 0]
+        foreach spare $members {
+          set inst [lindex $spare 0]
+          set cell [[$inst getMaster] getName]
+          if {[regexp {^SDF} $cell]} {
+            foreach iterm [$inst getITerms] {
+              if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+              set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+              set reaching [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+              if {[llength $reaching] == 1 && [lindex $reaching 0] in {core_clk link_clk}} {
+                dict incr found [lindex $reaching 0]
+              } elseif {[llength $reaching] == 0 && [regexp {_flop_(core|link)$} [$inst getName] -> domain]
+                  && [$iterm getNet] ne "NULL" && [tied_low [$iterm getNet]]} {
+                dict incr found ${domain}_clk
+                incr tied_flops
+              }
+            }
+          } elseif {![regexp {^(DFF|ASYNC_DFF|DLL|DHL|ICG|TIE|BUF|HB|CKBUF|INV|CKINV)} $cell]} {
+            dict incr found gate
+          }
+        }
+        dict for {kind number} $found {
+          if {$number == 0} {
+            dict lappend lacking $kind $group
+          }
+        }
+      }
+      foreach {kind label} {gate "logic gate" core_clk "core_clk flop" link_clk "link_clk flop"} {
+        set missing [dict get $lacking $kind]
+        set verdict [judge "spare $label" [expr {[llength $missing] == 0}] \
+          "missing in [llength $missing] of [dict size $groups] groups, the first [lindex $missing 0]"]
+        show "groups without a $label" [llength $missing] [lrange $missing 0 4] $verdict
+      }
+      show "spare flops with a tied clock" $tied_flops "far from their domain's tree, not judged" ""
+    }
+
+    # Centres are binned by the reach, so a register looks only at the nine bins around its own
+    # unless none of them holds a group within reach.
+    set bins [dict create]
+    dict for {group members} $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap spare $members {lindex $spare 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap spare $members {lindex $spare 2}]] / [llength $members]}]
+      dict lappend bins [list [expr {int(floor($x / $spare_reach))}] [expr {int(floor($y / $spare_reach))}]] \
+        [list $x $y]
+    }
+    set centres [concat {*}[dict values $bins]]
+    set worst_register ""
+    set worst_distance 0.0
+    foreach register [expr {[llength $centres] ? $registers : {}}] {
+      lassign $register name x y
+      set column [expr {int(floor($x / $spare_reach))}]
+      set row [expr {int(floor($y / $spare_reach))}]
+      set near {}
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set bin [list [expr {$column + $dx}] [expr {$row + $dy}]]
+          if {[dict exists $bins $bin]} {
+            lappend near {*}[dict get $bins $bin]
+          }
+        }
+      }
+      set nearest [tcl::mathfunc::min Inf {*}[lmap centre $near {
+        expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
+      if {$nearest > $spare_reach} {
+        set nearest [tcl::mathfunc::min {*}[lmap centre $centres {
+          expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}}]]
+      }
+      if {$worst_register eq "" || $nearest > $worst_distance} {
+        set worst_distance $nearest
+        set worst_register $name
+      }
+    }
+    if {[llength $registers] == 0} {
+      set ok 1
+      set figure "no register"
+    } elseif {$worst_register eq ""} {
+      set ok 0
+      set figure "no group"
+    } else {
+      set ok [expr {$worst_distance <= $spare_reach}]
+      set figure [format "%s %.1f um" $worst_register $worst_distance]
+    }
+    set verdict ""
+    if {$targets ne ""} {
+      set verdict [judge "register distance" $ok $figure]
+    }
+    if {$worst_register eq ""} {
+      show "worst register to a group, um" n/a $figure $verdict
+    } else {
+      show "worst register to a group, um" [format %.1f $worst_distance] \
+        [format "at most %.0f, %s" $spare_reach $worst_register] $verdict
+    }
+  }
 
   # CLOCKS BY MODE
   # The timer takes a pin's arrival over every mode that is loaded, which hid one mode's skew behind
@@ -267,6 +503,9 @@ if {[catch {
   if {[llength $failures]} {
     puts "FAIL  layout_report $stage: [llength $failures] of [llength $checks] checks failed, the first: [lindex $failures 0]; $summary"
     exit 1
+  }
+  if {[llength $missed]} {
+    append summary "; listed misses: [join $missed {, }]"
   }
   puts "PASS  layout_report $stage: [llength $checks] checks, $summary"
 } message]} {

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Writes the placed DEFs of the spare-cell cases of the layout report. The route-stage cases (good_spares,
+too_many_inverters, inverters_listed_miss, listed_miss_met) were then routed by route_case.tcl in the layout tool."""
+import argparse
+
+WIDTH = {"NAND2xp5": 216, "SDFHx1": 1350, "TIELOx1": 162, "INVx1": 162, "HB1xp67": 216, "DFFHQNx1": 1080}
+SITE, ROW_H, ROW_X, ROW_Y, ROWS, SITES = 54, 270, 1026, 1080, 40, 1100
+DIE_X, DIE_Y = 62100, 13000
+
+
+def tracks():
+    out = []
+    def t(layer, xo, xp, yo, yp):
+        out.append(f"TRACKS X {xo} DO {(DIE_X - xo) // xp + 1} STEP {xp} LAYER {layer} ;")
+        out.append(f"TRACKS Y {yo} DO {(DIE_Y - yo) // yp + 1} STEP {yp} LAYER {layer} ;")
+    for layer in ("Pad", "M9", "M8"):
+        t(layer, 116, 80, 116, 80)
+    t("M7", 16, 64, 16, 64)
+    t("M6", 12, 48, 16, 64)
+    t("M5", 12, 48, 12, 48)
+    t("M4", 9, 36, 12, 48)
+    t("M3", 9, 36, 9, 36)
+    out.append(f"TRACKS X 9 DO {(DIE_X - 9) // 36 + 1} STEP 36 LAYER M2 ;")
+    for yo in (45, 81, 117, 153, 189, 225, 270):
+        out.append(f"TRACKS Y {yo} DO {(DIE_Y - yo) // 270 + 1} STEP 270 LAYER M2 ;")
+    t("M1", 9, 36, 9, 36)
+    return out
+
+
+class Rows:
+    def __init__(self):
+        self.used = [[False] * SITES for _ in range(ROWS)]
+
+    def place(self, cell, row, x_um):
+        """First free run of sites at or right of x_um in the row."""
+        width = WIDTH[cell] // SITE
+        site = max(0, int((x_um * 1000 - ROW_X) // SITE))
+        while any(self.used[row][site:site + width]):
+            site += 1
+        assert site + width <= SITES
+        for index in range(site, site + width):
+            self.used[row][index] = True
+        return ROW_X + site * SITE, ROW_Y + row * ROW_H, "N" if row % 2 == 0 else "FS"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--fillers", type=int, default=480)
+    parser.add_argument("--inverters", type=int, default=3)
+    parser.add_argument("--far-register", action="store_true")
+    parser.add_argument("--link-on-core", action="store_true", help="g02's link flop clocked by core_clk")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    rows = Rows()
+    components, nets = [], {}
+    def add(name, cell, row, x_um):
+        x, y, orient = rows.place(cell, row, x_um)
+        components.append(f"    - {name} {cell}_ASAP7_75t_L + PLACED ( {x} {y} ) {orient} ;")
+    def connect(net, inst, pin):
+        nets.setdefault(net, []).append(f"( {inst} {pin} )")
+
+    # two spare groups with their registers around them
+    for group, x_um in (("g01", 8.0), ("g02", 24.0)):
+        add(f"spare_{group}_tie", "TIELOx1", 10, x_um)
+        add(f"spare_{group}_nand2_1", "NAND2xp5", 10, x_um + 1)
+        add(f"spare_{group}_flop_core", "SDFHx1", 11, x_um)
+        add(f"spare_{group}_flop_link", "SDFHx1", 9, x_um)
+        low = f"spare_{group}_low"
+        connect(low, f"spare_{group}_tie", "L")
+        connect(low, f"spare_{group}_nand2_1", "A")
+        connect(low, f"spare_{group}_nand2_1", "B")
+        for domain in ("core", "link"):
+            for pin in ("D", "SI", "SE"):
+                connect(low, f"spare_{group}_flop_{domain}", pin)
+        clock = "core_clk" if args.link_on_core and group == "g02" else "link_clk"
+        connect("core_clk", f"spare_{group}_flop_core", "CLK")
+        connect(clock, f"spare_{group}_flop_link", "CLK")
+    for index in range(4):
+        x_um = 5.0 + 6 * index
+        add(f"reg_core_{index}", "DFFHQNx1", 14 + index, x_um)
+        connect("core_clk", f"reg_core_{index}", "CLK")
+        if index == 3 and args.far_register:
+            x_um = 55.0
+        add(f"reg_link_{index}", "DFFHQNx1", 6 - index, x_um)
+        connect("link_clk", f"reg_link_{index}", "CLK")
+    for index in range(2):
+        add(f"hold{index}", "HB1xp67", 20, 10.0 + 8 * index)
+    for index in range(args.inverters):
+        add(f"inv_{index}", "INVx1", 22, 10.0 + 3 * index)
+
+    # the rest of the standard cells, unconnected
+    for index in range(args.fillers):
+        row = 24 + index % 16
+        add(f"nand_{index}", "NAND2xp5", row, 1.5 + 1.35 * (index // 16))
+
+    pins = [("core_clk", 5388), ("link_clk", 3228)]
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( 0 0 ) ( {DIE_X} {DIE_Y} ) ;"]
+    for row in range(ROWS):
+        lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_X} {ROW_Y + row * ROW_H} {'N' if row % 2 == 0 else 'FS'} "
+                     f"DO {SITES} BY 1 STEP {SITE} 0 ;")
+    lines += tracks()
+    lines.append(f"COMPONENTS {len(components)} ;")
+    lines += components
+    lines.append("END COMPONENTS")
+    lines.append(f"PINS {len(pins)} ;")
+    for name, y in pins:
+        lines += [f"    - {name} + NET {name} + DIRECTION INPUT + USE SIGNAL", "      + PORT",
+                  "        + LAYER M4 ( -42 -12 ) ( 42 12 )", f"        + PLACED ( 42 {y} ) N ;"]
+    lines.append("END PINS")
+    lines.append(f"NETS {len(nets)} ;")
+    for name, ends in nets.items():
+        port = "( PIN %s ) " % name if name in dict(pins) else ""
+        lines.append(f"    - {name} {port}{' '.join(ends)} + USE SIGNAL ;")
+    lines.append("END NETS")
+    lines.append("END DESIGN")
+    with open(args.out, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
