@@ -1,4 +1,11 @@
 TOP = trg
+
+# Release 1.0 unless RELEASE names another whose settings stand under release/.
+RELEASE ?= 1.0
+ifneq ($(RELEASE),1.0)
+include release/$(RELEASE)/settings.mk
+endif
+
 BUILD ?= build/$(TOP)
 NUM_CORES ?= 8
 # The sign-off command's parallel jobs: at -j 4 a whole run fits in the machine's memory.
@@ -20,7 +27,10 @@ RESULTS = $(BUILD)/results/asap7/$(TOP)/base
 # netlist's cells and macros at aspect 3:2, a die of 273.078 x 183.600 um (50,137 um2) with the
 # 2.16 um margin. Later netlists work inside it. Left empty, the outline follows the netlist.
 OUTLINE ?= 268.758 179.28
-SIGNOFF_CONFIG = signoff/trg.toml
+SIGNOFF_CONFIG ?= signoff/trg.toml
+FLOW_CONFIG ?= flow/config.mk
+# A later release's own settings and hooks, which its stages' stamps also read.
+FLOW_FILES = $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(RELEASE_FLOW_FILES)
 
 include tools/tools.mk
 include tools/netsim.mk
@@ -29,7 +39,7 @@ include tools/netsim.mk
 # The platform's own list of barred cells is replaced, so it goes on the command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL* DFFASRHQN*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(BUILD)) FLOORPLAN_DIR=$(abspath $(BUILD)/floorplan) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOL_VARS)
 
@@ -50,21 +60,21 @@ define stamp
 endef
 
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(RTL_FILES) $(SYNTH_SETTINGS))
 
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
 	$(call stamp,$< flow/floorplan.py flow/macro_place.tcl flow/clock_root.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl \
-	  flow/config.mk $(SDC_FILES),$(OUTLINE) $(DONT_USE))
+	  flow/config.mk $(FLOW_FILES) $(SDC_FILES),$(OUTLINE) $(DONT_USE) $(FLOORPLAN_OPTIONS))
 
 $(BUILD)/stamps/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk $(SDC_FILES),$(DONT_USE))
+	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk $(FLOW_FILES) $(SDC_FILES),$(DONT_USE))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/stamps/synth
 	@mkdir -p $(dir $@)
-	$(SYNTHESIZE) $(BUILD)/synth $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	$(SYNTH_SETTINGS) $(SYNTHESIZE) $(BUILD)/synth $(FLOW_SDC) $(TOP) $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
 	python3 flow/cell_counts.py --verilog $@ --lef $(LEF_FILES) | tee $(BUILD)/synth/counts.txt
 
@@ -74,7 +84,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan
 	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(TOP).v --lef $(LEF_FILES) --out $(BUILD)/floorplan \
-	  $(if $(OUTLINE),--outline $(OUTLINE))
+	  $(if $(OUTLINE),--outline $(OUTLINE)) $(FLOORPLAN_OPTIONS)
 	@mkdir -p $(RESULTS)
 	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -106,15 +116,15 @@ timing:
 # CHECKS
 check-floorplan: $(RESULTS)/2_floorplan.odb
 	python3 scripts/check_targets.py floorplan --def $(BUILD)/floorplan.def --lef $(LEF_FILES) \
-	  --config flow/config.mk --pdn flow/pdn.tcl
+	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl
 
 check-scan: $(RESULTS)/3_place.odb
 	python3 scripts/check_targets.py placed --def $(BUILD)/placed.def --lef $(LEF_FILES) \
-	  --config flow/config.mk --pdn flow/pdn.tcl
+	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl
 
 check-targets-test:
 	python3 scripts/check_targets.py selftest --cases tests/cases/check_targets --lef $(LEF_FILES) \
-	  --config flow/config.mk --pdn flow/pdn.tcl
+	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl
 
 # The grid check must stop on a grid whose straps have no vias.
 check-grid-test:
@@ -161,13 +171,13 @@ final: $(BUILD)/final.def
 
 $(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_root.tcl flow/config.mk \
-	  $(SDC_FILES),$(DONT_USE))
+	  $(FLOW_FILES) $(SDC_FILES),$(DONT_USE))
 
 $(BUILD)/stamps/route: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$< flow/config.mk flow/eco.tcl $(SDC_FILES),$(DONT_USE))
+	$(call stamp,$< flow/config.mk $(FLOW_FILES) flow/eco.tcl $(SDC_FILES),$(DONT_USE))
 
 $(BUILD)/stamps/final: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$< flow/config.mk flow/pre_final_report.tcl,$(DONT_USE))
+	$(call stamp,$< flow/config.mk $(FLOW_FILES) flow/pre_final_report.tcl,$(DONT_USE))
 
 $(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
 	$(ORFS) do-cts
@@ -192,7 +202,7 @@ $(BUILD)/final.def: $(BUILD)/stamps/final
 VIEW_DIR = $(BUILD)/views
 VIEW_RUN = ODB_FILE=$(abspath $(RESULTS))/6_final.odb VIEW_DIR=$(abspath $(VIEW_DIR)) \
   VIEW_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(abspath $(VIEW_DIR))/trg.spef
-VIEW_NOTE = Generated by make views (flow/export_views.tcl) from the final trg database. Do not edit.
+VIEW_NOTE ?= Generated by make views (flow/export_views.tcl) from the final trg database. Do not edit.
 corner_libs = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(sort \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))))) $(MACRO_LIBS)
 view_failed = { tail -5 $(VIEW_DIR)/$(1).log; exit 1; }
@@ -232,6 +242,30 @@ power-modes: $(BUILD)/final.def
 	  grep -q '^Total' $(BUILD)/power/$$mode.log || { echo "power-modes: no total for $$mode"; exit 1; }; \
 	  echo "$$(grep '^MODE' $(BUILD)/power/$$mode.log): $$(awk '/^Total/ {print $$5 * 1000; exit}' $(BUILD)/power/$$mode.log) mW"; \
 	done
+
+# POWER BY GROUP
+# The sign-off's per-instance workload power of a layout, split into clock network, registers, logic,
+# memories and leakage, with the registers listed by clock gate and by hold enable. The table must come
+# from a sign-off run on the same DEF. Nothing here rebuilds the layout. Release 1.1 takes
+# POWER_DEF=build/trg_eco/final.def and the table of a run on signoff/trg_eco.toml.
+POWER_TABLE ?= build/signoff/$(TOP)/power/instances.tsv
+POWER_DEF ?= $(BUILD)/final.def
+POWER_REPORT ?= $(BUILD)/power/groups.txt
+POWER_LIMITS ?= signoff/trg.limits.toml
+POWER_GROUPS = python3 scripts/power_groups.py --lib $(call corner_libs,TT) --limits $(POWER_LIMITS)
+
+.PHONY: power-groups power-groups-test
+
+power-groups:
+	@mkdir -p $(dir $(POWER_REPORT))
+	@$(POWER_GROUPS) --table $(POWER_TABLE) --def $(POWER_DEF) --savings > $(POWER_REPORT); \
+	  status=$$?; cat $(POWER_REPORT); exit $$status
+
+# The script must refuse a table with an instance that the layout lacks, groups that miss the total, an
+# unreadable line, a missing activity file and a register whose clock-pin share disagrees with the table.
+power-groups-test:
+	python3 scripts/selftest_cases.py --cases tests/cases/power_groups --work $(BUILD)/power/selftest \
+	  --command "$(POWER_GROUPS) --table {case}/power/instances.tsv --def {case}/design.def"
 
 # Routed delays for the capture simulation, one corner a session, from the sign-off parasitics. They are
 # written under the layout's constraints, because case analysis on the test pins would leave the shift
@@ -356,6 +390,20 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# RELEASE 1.2
+# Built to GDS with its own settings, signed off on its configuration, every own check on its database
+# and views, power by group from the sign-off's table, overflow at global route, and its LEF against
+# release 1.0's. A target that stays missed after its attempts is a listed miss, with its row in
+# signoff/pending.
+.PHONY: release-1.2
+release-1.2:
+	$(MAKE) --no-print-directory RELEASE=1.2 signoff; status=$$?; \
+	  $(MAKE) --no-print-directory RELEASE=1.2 power-groups POWER_TABLE=build/signoff/trg12/power/instances.tsv || status=1; \
+	  $(MAKE) --no-print-directory RELEASE=1.2 congestion || grep -q '^release_1.2:congestion:overflow ' signoff/pending \
+	    || status=1; \
+	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg12/views/trg.lef || status=1; \
+	  exit $$status
 
 # CI
 ci:

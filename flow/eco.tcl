@@ -28,7 +28,13 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 2
   # The route step does not receive HOLD_SLACK_MARGIN, so the margin of the earlier steps is repeated.
-  repair_timing -hold -hold_margin 3
+  if {[info exists ::env(HOLD_DELAY_CELLS_ONLY)]} {
+    set_dont_use [get_lib_cells {*/BUFx*}]
+  }
+  repair_timing -hold -hold_margin 3 {*}[expr {[info exists ::env(HOLD_DELAY_CELLS_ONLY)] && [info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+  if {[info exists ::env(HOLD_DELAY_CELLS_ONLY)]} {
+    unset_dont_use [get_lib_cells {*/BUFx*}]
+  }
   detailed_placement
 
   # Wires of changed nets go, so that the router lays them anew from the incremental global routes.

@@ -73,20 +73,26 @@ def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
 
-def place_macros(width, height, sizes):
-    """Macro lower-left corners in core coordinates, on the site and row grid, by kind and bank."""
+def place_macros(width, height, sizes, stack_gap=0.0):
+    """Macro lower-left corners in core coordinates, on the site and row grid, by kind and bank, and the
+    routing channels between stacked macros."""
     ib_w, ib_h = sizes[INPUT_BUFFER]
     hi_w, hi_h = sizes[HISTORY]
     di_w, di_h = sizes[DICTIONARY]
     st_w, st_h = sizes[STAGING]
     re_w, re_h = sizes[RETRY]
     places = {}
+    channels = []
 
-    def stack(x, y, count, step, orient):
+    # With a stack gap, each gap between stacked macros is a routing channel that no cell may use.
+    def stack(x, y, count, step, orient, width):
         spots = []
-        for _ in range(count):
+        for index in range(count):
             spots.append((x, y, orient))
-            y = snap_up(y + step + ABUT, ROW)
+            top = y + step
+            y = snap_up(top + (stack_gap if stack_gap else ABUT), ROW)
+            if stack_gap and index < count - 1:
+                channels.append((x - HALO, top, x + width + HALO, y))
         return spots
 
     # Input buffers in the west corners, pins facing east
@@ -107,7 +113,7 @@ def place_macros(width, height, sizes):
     places[STAGING] = []
     for west, channel in ((pair_west, STAGING_CHANNEL), (pair_east, EAST_STAGING_CHANNEL)):
         east_column = snap_down(west + st_w + channel, SITE)
-        places[STAGING] += stack(west, STAGING_LIFT, 2, st_h, "MY") + stack(east_column, STAGING_LIFT, 2, st_h, "R0")
+        places[STAGING] += stack(west, STAGING_LIFT, 2, st_h, "MY", st_w) + stack(east_column, STAGING_LIFT, 2, st_h, "R0", st_w)
     if places[STAGING][1][1] + st_h > top:
         sys.exit("floorplan: staging and retry overlap; the outline is too low")
 
@@ -124,9 +130,9 @@ def place_macros(width, height, sizes):
         sys.exit("floorplan: the rotator channel is too narrow for taps; the outline is too narrow")
     if pair_west - history_east - hi_w < MIN_GAP:
         sys.exit("floorplan: the rows between history and staging are too short for taps")
-    bottom = snap_up((height - 4 * hi_h) / 2, ROW)
-    places[HISTORY] = stack(history_west, bottom, 4, hi_h, "MY") + stack(history_east, bottom, 4, hi_h, "R0")
-    return places
+    bottom = snap_up((height - 4 * hi_h - 3 * stack_gap) / 2, ROW)
+    places[HISTORY] = stack(history_west, bottom, 4, hi_h, "MY", hi_w) + stack(history_east, bottom, 4, hi_h, "R0", hi_w)
+    return places, channels
 
 
 def spread(names, start, end, layers, along):
@@ -198,6 +204,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--outline", nargs=2, type=float, help="core width and height in um, once frozen")
+    parser.add_argument("--stack-gap", type=float, default=0.0,
+                        help="um between stacked history and staging macros, kept free of cells for routing")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -219,7 +227,7 @@ def main():
         width = math.sqrt(core_area * ASPECT)
         height = core_area / width
     width, height = snap(width, SITE), snap(height, ROW)
-    places = place_macros(width, height, sizes)
+    places, channels = place_macros(width, height, sizes, args.stack_gap)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -236,6 +244,9 @@ def main():
         for x, y, orient in spots:
             lines.append(f"  {{{CORE_MARGIN + x:.3f} {CORE_MARGIN + y:.3f} {orient}}}")
         lines.append("}")
+    for x_low, y_low, x_high, y_high in channels:
+        lines.append(f"routing_channel {CORE_MARGIN + x_low:.3f} {CORE_MARGIN + y_low:.3f} "
+                     f"{CORE_MARGIN + x_high:.3f} {CORE_MARGIN + y_high:.3f}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     pins = place_pins(width, height)

@@ -22,7 +22,7 @@ proc place_bank_group {master spots} {
     # of them, outside the keep-out, so that the pins' wires have room to leave. Taps, repairs and
     # the legalizer may still use it.
     set box [$inst getBBox]
-    set strip [ord::microns_to_dbu 2.0]
+    set strip [ord::microns_to_dbu [expr {[info exists ::env(MACRO_PIN_STRIP)] ? $::env(MACRO_PIN_STRIP) : 2.0}]]
     if {$orient eq "R0"} {
       set x_high [expr {[$box xMin] - $halo}]
       set x_low [expr {$x_high - $strip}]
@@ -33,4 +33,13 @@ proc place_bank_group {master spots} {
     set blockage [odb::dbBlockage_create $block $x_low [$box yMin] $x_high [$box yMax]]
     $blockage setSoft
   }
+}
+
+# A routing channel between stacked macros is kept free of cells by global placement, so that wires can
+# cross the stack below M6. It is soft, because the taps of its rows stand in it.
+proc routing_channel {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x_low] [ord::microns_to_dbu $y_low] \
+    [ord::microns_to_dbu $x_high] [ord::microns_to_dbu $y_high]]
+  $blockage setSoft
 }

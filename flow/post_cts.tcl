@@ -1,6 +1,14 @@
 set block [ord::get_db_block]
 source $::env(FLOW_DIR)/clock_root.tcl
 
+# SPARE FLOPS
+# Free while the tree was built, kept from the repairs from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # MACRO CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own before its pin, driven by the net that feeds the
 # leaf buffer nearest to it, so that it is clocked with the registers of that leaf. The leaf
@@ -131,7 +139,7 @@ estimate_parasitics -placement
 # the skew room ahead of the latest register of its domain, is padded after its own buffer.
 set setup_guard 40.0                  ;# ps of setup slack left at the memory inputs, for routing
 set hold_goal 3.0                     ;# ps, HOLD_SLACK_MARGIN
-set skew_room 50.0                    ;# ps below the latest register at the tree (70 gave 89 ps of skew in R9)
+set skew_room [expr {[info exists ::env(MACRO_SKEW_ROOM)] ? $::env(MACRO_SKEW_ROOM) : 50.0}] ;# ps below the latest register (70 gave 89 ps of skew in R9)
 
 proc clock_arrival {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -225,7 +233,24 @@ foreach {pin net leaf} $::macro_clock_taps {
     $climbed levels up, $added buffers added, inputs at [format %.1f $setup] ps setup and [format %.1f $hold] ps hold."
 }
 
+# A later release's own changes to the tree and the ports, ahead of the repairs
+if {[info exists ::env(POST_TREE_TCL)]} {
+  source $::env(POST_TREE_TCL)
+}
+
 report_clock_skew -digits 1
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-repair_timing_helper
+if {[info exists ::env(HOLD_DELAY_CELLS_ONLY)]} {
+  repair_timing_helper -setup
+  set_dont_use [get_lib_cells {*/BUFx*}]
+  repair_timing_helper -hold {*}[expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+  unset_dont_use [get_lib_cells {*/BUFx*}]
+} else {
+  repair_timing_helper
+}
+
+# A later release gives the setup slack that is left to power, by smaller and slower cells.
+if {[info exists ::env(RECOVER_POWER_PERCENT)]} {
+  repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_POWER_MARGIN)
+}
 detailed_placement

@@ -21,7 +21,7 @@ set leaves {}
 set leaf_root {}
 set leaf_arrival {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set leaf [$net getName]
   lassign [centre $inst] x y
@@ -132,7 +132,7 @@ foreach chain $chains {
 set freed {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && ![string match spare_* [$inst getName]]} {
     set iterm [$inst findITerm SI]
     if {[$iterm getNet] ne "NULL"} {
       dict set freed [[$iterm getNet] getName] 1

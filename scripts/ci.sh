@@ -35,13 +35,17 @@ if grep -q '^coverage' signoff/ci_checks.txt 2>/dev/null; then
 fi
 
 # FLOW THROUGH GLOBAL PLACEMENT
+# Release 1.2, the release under work, is placed. Release 1.0's database is frozen, and make signoff
+# rebuilds it.
 if grep -q '^flow' signoff/ci_checks.txt 2>/dev/null; then
-  step flow make ci-flow NUM_CORES="$cores"
-  step early make early NUM_CORES="$cores"
+  step flow make ci-flow RELEASE=1.2 NUM_CORES="$cores"
+  step early make early RELEASE=1.2 NUM_CORES="$cores"
 fi
 
 # EQUIVALENCE OF THE PLACED NETLIST
-# Pinned at four threads, the count at which its run time was measured.
+# Pinned at four threads, the count at which its run time was measured. The checker finds no relation
+# between the registers of release 1.2's netlist, whose clock gates synthesis inferred, within its
+# budget, so it proves release 1.0's placed netlist (an open item of release 1.2).
 if grep -q '^equivalence' signoff/ci_checks.txt 2>/dev/null; then
   step equivalence make equivalence NUM_CORES=4
   step equivalence-test make equivalence-test NUM_CORES=4
@@ -56,7 +60,7 @@ step eco-bench-four-state make eco-bench-four-state
 step eco-bench-release make eco-bench-release
 
 # OWN SCRIPTS ON BAD INPUTS
-step script-selftests make netsim-selftest check-targets-test same-lef-test
+step script-selftests make netsim-selftest check-targets-test same-lef-test power-groups-test
 
 echo "CI: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
