@@ -177,3 +177,92 @@ run that covers it. A cover marked "open" is not yet run.
        PCOUNT.
      - Murphi ``pick_pipeline`` (its planted equality fault deadlocks);
        bench ``test=credits``
+
+Release 1.2 layout plan
+-----------------------
+
+The layout plan of release 1.2 (specification, Release 1.2 layout) was
+reviewed by working concrete cases through it on an early trial layout: the
+area and tracks at the history columns, insertion with the inferred clock
+gates, hold at the memories and a metal-only fix that needs a link_clk
+register in the far west. Insertion, setup at the memories, the reach of the
+spare groups and the far-west fix worked. The faults and what became of
+them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - L1
+     - The plan counted 1,100 tracks added across a history column by its
+       three channels, but any cut through the column still meets 134.4 um
+       of macro, so the channels only move the rows (+24 M2 and M4 tracks
+       measured at the east column). The trial still had 156 tracks over
+       capacity.
+     - critical
+     - The count is taken out of the plan. The channels stay for what they
+       were measured to do (M6 over the history columns fell from 151 to
+       about 10 tracks). Cutting the M6 straps out over the register files
+       (B9) raised the static drop to 9.1% (R13) and was taken back. The
+       overflow stays a listed miss.
+     - ``make congestion`` in the release run
+   * - L2
+     - Hold buffers: 4,129 in the trial against at most 2,000. The repair
+       after global route padded paths that already met hold with 1,433
+       buffers, most of them BUFx2 and BUFx4.
+     - critical
+     - No repair after global route, hold repaired with the delay cells
+       alone and only where it is missed, and the input port buffers whose
+       paths miss hold become delay cells.
+     - layout report, hold buffers and their area
+   * - L3
+     - Power: the plan's own measures leave 213.4 mW against 211 mW. Inferred
+       gates of 4 to 7 flops added more tree buffers (956 to 1,446) than
+       their clock pins saved, and 22 tree buffers clocked spare flops alone.
+     - critical
+     - Gates only for enables of 8 bits or more, spare flops off the tree
+       while it is built, and the slack above 10 ps given to power. The
+       goal stays in the sign-off configuration, and a miss stands in
+       ``signoff/pending`` with its cause.
+     - sign-off goal ``power_mw``; ``make power-groups``
+   * - L4
+     - Area: 15,575 um2 in the trial against below 15,347 um2. The plan gave
+       spares 100 um2 where they took 151 um2, and left out 74 um2 of clock
+       gates and 114 um2 more of clock tree.
+     - major
+     - The table is corrected; fewer hold buffers and the power recovery
+       take the area under the goal.
+     - sign-off goal ``cell_area_um2``
+   * - L5
+     - The soft blockages left 187 cells in the routing channels, 17 of them
+       spares, because the spare script checked only the corner of a group.
+     - minor
+     - The spare script checks the whole footprint of a group against the
+       channels. Other cells in the channels are accepted.
+     - spare placement message FLW-0971
+   * - L6
+     - Memories clocked up to 60 ps ahead of the latest register at the tree
+       gave 77.9 ps of skew after routing, with the memory clock pins
+       counted, 2.1 ps under the limit.
+     - minor
+     - 35 ps at the tree, since routing made the latest register 20 to
+       35 ps later.
+     - layout report, skew per domain
+   * - L7
+     - A link spare flop in the far west joins a core chain only through two
+       lockup latches, which the groups lack.
+     - minor
+     - A spare flop of the other domain stays out of scan, untested, and the
+       fix says so.
+     - the fix's own scan flush
+   * - L8
+     - The plan names an AO22 as the hold multiplexer of a spare register,
+       which the groups do not hold.
+     - minor
+     - An AOI22 with an INVx2 of the group.
+     - none (text)

@@ -1171,6 +1171,174 @@ larger NP rows. Captures with such writes must be replayed with the
 writes split, or as posted writes.
 
 
+Release 1.2 layout
+------------------
+
+Release 1.2 is a new base layout of release 1.1's function, the RTL of
+release 1.0 with ``eco/rtl.patch``, in release 1.0's outline and with its
+pins. It carries spare cells, so that a later fix can be made in the metal
+layers alone, and it is built to use less power, fewer inverters and fewer
+hold buffers, and to leave no overflow at global route. Its settings stand in
+``release/1.2/``, its build in ``build/trg12`` and its sign-off configuration
+in ``signoff/trg12.toml``. Releases 1.0 and 1.1 keep their own settings and
+databases. The runs that decided each point are in ``runs/r12_layout.rst``.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 uses 216.1 mW at the workload, mode func, corner TT (R11).
+``make power-groups`` splits the sign-off's own table of that run by group.
+The dynamic groups hold internal and switching power, and leakage is a group
+of its own.
+
+=====================================  =======  =======
+group                                  cells    mW
+=====================================  =======  =======
+clock tree buffers                     956      8.78
+clock gates, OCC and clock-mux cells   101      0.12
+register clock pins                    16,523   13.95
+registers, without their clock pins    16,523   5.96
+inverters                              16,736   4.92
+hold buffers                           3,436    0.90
+port buffers                           1,031    1.33
+other logic                            63,028   14.96
+memories (estimate)                    24       161.74
+leakage, all cells                              3.44
+total                                           216.09
+=====================================  =======  =======
+
+Of the 16,521 flops, 10,972 sit behind the RTL's 90 clock gates and 5,549
+run on ungated clocks. Of those, 2,914 hold their value through their own
+output, in 539 enable groups, 2,090 of them in groups of eight bits or more.
+The memories take 118 mW on their clock pins, because every macro is clocked
+in every cycle. Only an RTL change can gate them (a gate in each memory
+wrapper, enabled by its chip enable), so that saving is left to a later
+functional release.
+
+The measures below were estimated before the first layout, with the
+corrections of the review. Together they come to about 2.5 mW, short of the
+5.1 mW that the target of 211 mW asks for.
+
+=============================================  =======  ======  ========
+measure                                        cells    um2     mW
+=============================================  =======  ======  ========
+clock gates inferred for enables of 8 bits+    -844     -66     -1.5
+registers stored at the other polarity         -8,200   -380    -0.45
+hold buffers down to 2,000                     -1,436   -108    -0.3
+SLVT cells with slack swapped to LVT           0        0       -0.4
+spare cells, gates and flops                   +1,230   +150    +0.1
+=============================================  =======  ======  ========
+
+Floorplan
+~~~~~~~~~
+
+In release 1.1 global routing ended 262 tracks over capacity, nearly all on
+M6 over the pin edges of the east history column and of the staging
+columns. The history and staging macros block M1 to M4, so a net that
+crosses a column from west to east can only use M6 over it. About 2,000 nets
+cross the east history column.
+
+- Release 1.2 leaves a routing channel of 8 um between the macros of each
+  stack (``--stack-gap 8.0`` of ``flow/floorplan.py``). Any cut through a
+  column still meets 134.4 um of macro, so the channels add no tracks across
+  it, but they let wires cross next to where they leave the pins: M6 over the
+  history columns fell from 151 tracks over capacity to about 10. A soft
+  blockage keeps global placement out of each channel, and the taps of its
+  rows stay. The history columns grow to 159.2 um and are centred in the
+  179.3 um core, and the staging stacks to 64.2 um, which still clears the
+  retry buffer at 97.2 um.
+- The M6 straps of the grid stay over the register files. Cutting them out
+  there gave back M6 tracks, but the sign-off's static drop then reached
+  9.1% on VDD at the staging macros against the limit of 3% (run R13), since
+  the macros' M4 supplies then reach M6 and M7 only beyond the macro.
+- Global placement leaves 5 um in front of macro pins (2 um in release 1.0)
+  and aims at 90% of the routing capacity.
+
+Clock plan
+~~~~~~~~~~
+
+- Synthesis infers a clock gate (ICGx1, SLVT) for every register enable of
+  at least eight bits. Gates of four to seven flops cost more tree buffers
+  than their clock pins saved. The layout ties each new gate's test enable
+  to scan_en, as the RTL's gates are tied, so that shift clocks every flop.
+  A gated flop has one more cell between the OCC and its clock pin; the
+  tree builder balances the domain around it, and the insertion target of
+  350 ps, OCC, tree and gate together, is measured by the layout report in
+  every mode.
+- Memories are hung on the register tree after it is built, as in release
+  1.0, and moved up the tree while their inputs miss hold, at most 35 ps
+  ahead of the latest register of their domain (50 ps in release 1.0).
+  Routing makes the latest register 20 to 35 ps later than the tree
+  estimate, so the memory clock pins stay inside the 80 ps skew of the
+  specification.
+- Hold is repaired after the tree with the delay cells HB1 to HB4 alone, and
+  only at endpoints that miss the 3 ps margin. On the routed wires it is
+  repaired to 10 ps until the flow reads 5 ps, because the sign-off's own
+  extraction read up to 7 ps less at FF (run R13). An HB4xp67 has the area of a
+  BUFx4 and 2.7 to 2.9 times the delay of a BUFx2 at FF. There is no repair
+  after global route; the repair on the routed wires mends what is left.
+- An input port's hold path starts at the mean clock arrival, so a port
+  register that the tree clocks later needs delay. Where a port's paths miss
+  hold and keep 150 ps of setup slack, its own port buffer becomes an
+  HB4xp67 (``flow/port_delay.tcl``).
+- After the repairs of the tree, the setup slack above 10 ps goes to smaller
+  and slower cells.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only fix needs cells that are already placed, powered and near the
+logic to be changed. The fixes this design is likely to need are like the
+ECO of release 1.1 (31 gates and one register of the link domain, around
+one register field) and small timing fixes. Release 1.2 therefore places
+spare groups of 28 cells, with instance names that begin with
+``spare_gNN_``.
+
+=========================  =======  =======================================
+cell                       count    use
+=========================  =======  =======================================
+TIELOx1                    6        one a row, ties the row's inputs low
+SDFHx1, core_clk           1        a register of the core domain
+SDFHx1, link_clk           1        a register of the link domain
+NAND2x1, NOR2x1            3, 3     any function, two levels
+AND2x2, AND3x1, OR3x1      1, 1, 1  decodes, as in release 1.1's ECO
+AOI21x1, OAI21x1           2, 1     enables and set or clear terms
+AOI22x1, OAI22x1           2, 1     two-way choices, hold multiplexers
+XOR2x1, XNOR2x1            1, 1     compares and parity
+INVx2                      2        polarity
+BUFx4                      1        long wires, timing
+=========================  =======  =======================================
+
+- Groups start on a grid of 40 by 36 um over the core. A grid point where a
+  group does not fit moves to the nearest place where it does, outside
+  macros, their keep-outs and the routing channels. More groups are added
+  near the point farthest from every group until none is farther than
+  27 um. A point of the grid is at most sqrt(20^2 + 18^2) = 26.9 um from a
+  node, and the target is 30 um from every register.
+- A group stands in six rows of four cells, every other cell row and 1.6 um
+  apart, with its tie cell at the start of each row, so that its pins do not
+  crowd one spot. The groups are placed after global placement, found by
+  query, and kept from every repair.
+- A spare flop is hung after the tree is built on the leaf net of its
+  domain's ungated tree that has the nearest register, so a fix that uses it
+  adds no clock wire. A spare flop farther than 30 um from every register of
+  its domain keeps its clock pin tied low, since its wire would set the
+  domain's skew and insertion; a fix that uses it brings the clock from the
+  nearest leaf. D, scan input and scan enable are tied low and the output is
+  open.
+- A fix cuts the inputs it needs from the tie and wires them to the logic,
+  and wires the outputs to the loads. A register with an enable takes an
+  AOI22 and an INVx2 of the same group as its hold multiplexer, since the
+  spare flop has no clock gate. Data from the other domain must reach a
+  spare flop through a synchronizer of two spare flops of that domain, in
+  two groups at most 40 um apart.
+- The new register joins no scan chain unless the fix moves the scan input
+  of one chain flop of its domain to its output and its own scan input to
+  the chain, both in metal; the chain list and the scan flush are then run
+  again. A spare flop of the other domain than the chain's stays out of
+  scan, untested, since the groups hold no lockup latch. Unused spares sit
+  outside the scan chains, so they are not tested.
+
 RTL freeze
 ----------
 

@@ -8,6 +8,11 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 
+# A release may repair hold on the routed wires to a wider margin than the 3 ps of release 1.0, and go
+# on until the flow's own hold slack reaches ROUTE_HOLD_TARGET, where the sign-off read a few ps less.
+set hold_margin [expr {[info exists ::env(ROUTE_HOLD_MARGIN)] ? $::env(ROUTE_HOLD_MARGIN) : 3}]
+set hold_target [expr {[info exists ::env(ROUTE_HOLD_TARGET)] ? $::env(ROUTE_HOLD_TARGET) : 0}]
+
 for {set round 1} {$round <= 4} {incr round} {
   extract_parasitics -ext_model_file $rules
   write_spef $spef
@@ -17,7 +22,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   utl::info FLW 951 "ECO round $round: worst setup [format %.1f $setup] ps, worst hold [format %.1f $hold] ps."
-  if {($setup >= 0 && $hold >= 0) || $round == 4} {
+  if {($setup >= 0 && $hold >= $hold_target) || $round == 4} {
     break
   }
 
@@ -31,7 +36,7 @@ for {set round 1} {$round <= 4} {incr round} {
   if {[info exists ::env(HOLD_DELAY_CELLS_ONLY)]} {
     set_dont_use [get_lib_cells {*/BUFx*}]
   }
-  repair_timing -hold -hold_margin 3 {*}[expr {[info exists ::env(HOLD_DELAY_CELLS_ONLY)] && [info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}[expr {[info exists ::env(HOLD_DELAY_CELLS_ONLY)] && [info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
   if {[info exists ::env(HOLD_DELAY_CELLS_ONLY)]} {
     unset_dont_use [get_lib_cells {*/BUFx*}]
   }

@@ -7,7 +7,6 @@ RELEASE_DIR := $(PROJECT_DIR)/release/1.2
 # 5 um free in front of the macro pins, where M6 ran over capacity with 2 um.
 export POST_FLOORPLAN_TCL = $(RELEASE_DIR)/floorplan.tcl
 export MACRO_PIN_STRIP = 5.0
-export POST_PDN_TCL = $(RELEASE_DIR)/post_pdn.tcl
 
 # SPARE CELLS
 # Groups on a 40 x 36 um grid, and more where a free point of the core lies over 27 um from every
@@ -31,6 +30,10 @@ export POST_TREE_TCL = $(RELEASE_DIR)/post_tree.tcl
 export MACRO_SKEW_ROOM = 35
 export HOLD_DELAY_CELLS_ONLY = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+# On the routed wires hold is repaired to 10 ps until the flow reads 5 ps: with 3 ps, the sign-off's
+# own extraction found 18 endpoints at FF up to 3.8 ps short (run R13).
+export ROUTE_HOLD_MARGIN = 10
+export ROUTE_HOLD_TARGET = 5
 
 # POWER
 # After the repairs of the tree, the setup slack above 10 ps goes to smaller and slower cells.
