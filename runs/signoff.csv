@@ -13,6 +13,20 @@ trg,setup_slack_ns,0.039055
 trg,synth_cells,87229
 trg,timed_endpoints,108495
 trg,wire_length_um,1.06837e+06
+trg12,bench_link_fill_pct,98.79
+trg12,cell_area_um2,15318.6
+trg12,core_area_um2,48182.9
+trg12,die_area_um2,50137.1
+trg12,excepted_endpoints,13344
+trg12,exceptions,13
+trg12,hold_slack_ns,-0.003823
+trg12,max_delays_ns,0.888
+trg12,period_ns,0.8889
+trg12,power_mw,215.202
+trg12,setup_slack_ns,0.014383
+trg12,synth_cells,85908
+trg12,timed_endpoints,108987
+trg12,wire_length_um,1.08921e+06
 trg_eco,bench_link_fill_pct,98.79
 trg_eco,cell_area_um2,15346.7
 trg_eco,core_area_um2,48182.9
