@@ -405,6 +405,12 @@ release-1.2:
 	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg12/views/trg.lef || status=1; \
 	  exit $$status
 
+# The spare groups in red over the final layout (runs/r12_spares.png is release 1.2's).
+.PHONY: spare-picture
+spare-picture: $(BUILD)/final.def
+	python3 scripts/eco_picture.py --def $< --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) --new 'spare_.*' \
+	  --image $(BUILD)/spares.png --detail $(BUILD)/spares_detail.png
+
 # CI
 ci:
 	bash scripts/ci.sh

@@ -357,7 +357,10 @@ def trace_chains(design, pins, settings, report):
                 found.append((component, pin))
         return found
 
-    scan_flops = {name for name, values in design.components.items() if values[0].startswith("SDF")}
+    # Spare flops (spare_*) stand outside the chains, with their scan pins tied low, until a fix uses them.
+    spares = {name for name, values in design.components.items()
+              if values[0].startswith("SDF") and unescape(name).startswith("spare_")}
+    scan_flops = {name for name, values in design.components.items() if values[0].startswith("SDF")} - spares
     problems, lengths, lockups, seen = [], [], 0, set()
     for index in range(count):
         start = port_net.get(f"scan_in[{index}]")
@@ -418,6 +421,8 @@ def trace_chains(design, pins, settings, report):
     if plain:
         problems.append(f"{len(plain)} flops on gated or selected clocks are not scan flops, such as {unescape(plain[0])}")
     figure = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {lockups} lockup latches"
+    if spares:
+        figure += f", {len(spares)} spare flops off the chains"
     report.check("scan/chains", problems, figure)
 
     # The scan enable reaches every scan flop through a tree of buffers and inverter pairs.
