@@ -1,6 +1,69 @@
 Maturin-TRG releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is a new base layout of release 1.1's function: the same RTL
+(release 1.0's with ``eco/rtl.patch``), the same bench, and release 1.0's
+outline and pins, so that the chip top takes it in place of release 1.1 as
+it is. Its LEF equals release 1.0's in size and all 1,059 pins. It is built
+by ``make release-1.2`` from its own settings (``release/1.2/``) in its own
+build folder (``build/trg12``), and signed off on ``signoff/trg12.toml``.
+Releases 1.0 and 1.1 are untouched: at head, ``make final`` and ``make eco``
+give the DEFs of R10 and R11 byte for byte.
+
+What changed in the layout (``doc/spec.rst``, Release 1.2 layout):
+
+- 44 groups of 28 spare cells (1,232 cells, 1.2% of the standard cells),
+  every register within 27 um of a group, each with a core_clk and a
+  link_clk scan flop, so that a later fix can be made in metal alone
+- clock gates inferred by synthesis for enables of eight bits or more (169
+  new gates, 12,404 flops behind a gate against 10,972)
+- 8 um routing channels between the stacked register files, and 5 um free
+  in front of macro pins
+- hold repaired with the delay cells only where it is missed, no repair
+  after global route, and input port buffers made delay cells where their
+  paths miss hold
+- memories clocked at most 35 ps ahead of the latest register
+
+Its figures against release 1.1's are in the README and in
+``runs/r12_layout.rst``. Release 1.2 meets its targets on spare cells, hold
+buffers and their area, cell area, slack, skew, routed insertion and the
+locked limits but one. It is not signed off.
+
+Run R14 started from a clean clone of commit 3ba3b6c with an empty build
+folder and no HOME, and ran ``make release-1.2 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 91 minutes. It gave SIGNOFF FAIL on
+``signoff/trg12.toml``: 28 checks passed (equiv, rtl, slack 63 of 63, ir,
+drc, lvs, record 16 of 16 and rebuilt 4 of 4 among them), and two failed:
+
+- ``clocks``: 78.1 ps of slew at TT on the clock pin of
+  ``scan_lockup_18_0`` against 60 ps, because the scan restitch after the
+  tree left this lockup latch 130 um from the leaf buffer that clocks it
+- ``goals``: power at the workload, 215.3 mW against 211 mW, open in
+  ``signoff/pending``. The memories take 161.7 mW, 117.7 mW of it on clock
+  pins that the RTL clocks in every cycle, and a gate in each memory
+  wrapper, enabled by its chip enable, is left to a later functional
+  release.
+
+Of the own checks, the scan flush, the four-state reset, the capture
+simulation without delays and with FF delays, the layout report on the
+routed database, the view checks, power by group and the LEF comparison
+with release 1.0 passed. The capture simulation with SS delays failed (the
+core root goes unknown in shift), and so did the layout report at the tree
+stage (367 ps of core_clk insertion on estimated wires). Inverters (16,729
+against 10,000) and global route overflow (101 tracks against none) are
+listed misses.
+
+At head (commit a99c8e7, clean clone, empty build folder, 8 threads),
+``make final`` gave R10's final DEF (sha256 b25faaef8121cfb8...) and ``make
+eco`` R11's (sha256 8f38c69c32efabe7...) byte for byte.
+
+Release 1.2's views are ``views/1.2/trg.lef`` and ``views/1.2/trg_SS.lib``,
+``trg_TT.lib`` and ``trg_FF.lib``, which the sign-off's ``rebuilt`` check
+compares with those that each run writes.
+
 Release 1.1
 -----------
 

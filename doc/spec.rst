@@ -1362,6 +1362,11 @@ with the run that made it.
 - Global route leaves 262 tracks over capacity (R10), on M6 over the pin edges of
   the east history column and of the staging pairs, where the target is
   none. Detailed routing clears them (R8).
+- Release 1.2 (R14) misses its targets on power (215.3 mW against 211 mW,
+  the memories' clock pins being clocked in every cycle), inverters (16,729
+  against 10,000) and global route overflow (101 tracks), one lockup latch's
+  clock slew at TT, and the capture simulation with SS routed delays
+  (``runs/r12_layout.rst``).
 - The RTL changed after the freeze for timing (respacer, ingress, history,
   crossing) and for the four-state bench (stage writer). Each change has its
   reason in its commit.

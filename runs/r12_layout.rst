@@ -269,22 +269,22 @@ Power of the sign-off's table at the workload, TT, split by ``make
 power-groups``; dynamic groups without leakage.
 
 =====================================  =========  =========
-group                                  R11 (mW)   B12 (mW)
+group                                  R11 (mW)   R14 (mW)
 =====================================  =========  =========
-clock tree buffers                     8.78       9.59
-clock gates, OCC and clock muxes       0.12       0.42
+clock tree buffers                     8.78       9.72
+clock gates, OCC and clock muxes       0.12       0.40
 register clock pins                    13.95      12.61
 registers, without clock pins          5.96       5.94
-inverters                              4.92       5.20
+inverters                              4.92       5.13
 hold buffers                           0.90       0.38
 port buffers                           1.33       1.15
-other logic                            14.96      14.79
+other logic                            14.96      14.89
 memories (estimate)                    161.74     161.72
-leakage                                3.44       3.43
-total                                  216.09     215.23
+leakage                                3.44       3.42
+total                                  216.09     215.34
 =====================================  =========  =========
 
-In B12, 12,404 flops sit behind 259 clock gates and 4,207 run on ungated
+In R14, 12,403 flops sit behind 259 clock gates and 4,208 run on ungated
 clocks (R11: 10,972 behind 90 gates, 5,549 ungated).
 
 Misses
@@ -293,7 +293,7 @@ Misses
 Each miss stands in ``signoff/pending`` with its figure and cause.
 
 
-- Power: 215.2 mW against 211 mW. The memories take 161.7 mW, 117.7 mW of it
+- Power: 215.3 mW (R14) against 211 mW. The memories take 161.7 mW, 117.7 mW of it
   on their clock pins, which the RTL clocks in every cycle. Attempts: clock
   gates for enables of four bits (B1 to B6, no gain: the tree grew), of
   eight bits (B7 on), power recovery of the slack above 10 ps after the tree
@@ -306,3 +306,77 @@ Each miss stands in ``signoff/pending`` with its figure and cause.
   area), clock gates (923 fewer at synthesis).
 - Overflow: 101 tracks against none, after the attempts above; the cut
   M6 straps that brought it to 86 broke the drop limit.
+- Found by R14 and not mended: the clock slew at ``scan_lockup_18_0``, the
+  capture simulation with SS routed delays, and the tree-stage insertion
+  estimate (below).
+
+Release run R14
+---------------
+
+R14 started from a clean clone of commit 3ba3b6c with an empty build folder
+and no HOME, and ran ``make release-1.2 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 91 minutes. It built B16's database again byte
+for byte (final DEF sha256 d368c40c...) and ended:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 908 s
+  PASS  slack        63 of 63 items passed, 1900 s
+  PASS  ir           2 of 2 items passed, 2156 s
+  PASS  rtl          7 of 7 items passed, 2836 s
+  FAIL  clocks       24 of 27 items passed, 4951 s
+          fail slew/func/TT: 78.116 ps (at most 60), scan_lockup_18_0/CLK; 1 of 16578 pins over
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail power_mw: 215.34 (at most 211) [open: ...]
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF FAIL trg12 (not signed off): 28 passed; failed: clocks, goals; not applicable: frozen, antenna, levels, faults
+
+Under ``--release`` the power goal, which ``signoff/pending`` holds open,
+fails too. The slew fault is new in B16: the scan restitch after the tree
+placed the lockup latch between two domains of chain 18 at the south edge,
+130 um from the core leaf buffer that clocks it. R13's database had no such
+latch wire. It is not mended in this release run.
+
+Worst slack of R14 in ps, setup at SS, TT and FF, then hold:
+
+=======  ========================  ====================
+mode     setup                     hold
+=======  ========================  ====================
+func     +11.4 / +169.6 / +222.8   +27.6 / +15.4 / +6.0
+shift    +217.8 / +404.2 / +495.7  +18.6 / +9.2 / +2.9
+capture  +11.4 / +170.2 / +223.3   +27.6 / +15.4 / +6.0
+=======  ========================  ====================
+
+Static drop 1.84%, cell area 15,342.5 um2, 0 routing and DRC violations.
+
+The own checks that followed:
+
+::
+
+  PASS  scan_flush: 32 chains, 16497 flops and 2 lockup latches, lengths 514 to 517, ...
+  PASS  reset_xcheck: 9778 samples of 8 control outputs in 4 phases, none unknown (11 s)
+  PASS  occ_capture: 4 captures of 2 core, 2 link and 1 APB pulses, ... (without delays)
+  FAIL  occ_capture: 2 problems in 4 captures, the first: shift 0: core root gave 8 pulses for 8 of scan_clk and went unknown (3 s)
+  PASS  occ_capture: 4 captures ... (routed delays, FF)
+  FAIL  layout_report cts: 3 of 40 checks failed, the first: func core_clk u_test_ctl.u_occ_core.u_mux.u_out insertion 367 ps
+  PASS  layout_report final: 41 checks, ...; listed misses: inverters 16729 (limit 10000)
+  PASS  view_checks: Liberty at SS FF in func shift, and LEF
+  PASS  power_groups: 222534 instances, groups within 0.5% of the sign-off total, ...
+  FAIL  global route overflow 101 tracks, limit 0
+  PASS  same_lef: SIZE 273.078 x 183.6 um and 1059 pins equal in views/trg.lef and build/trg12/views/trg.lef
+
+- The capture simulation with SS routed delays fails in shift: the core
+  root goes unknown after eight scan_clk pulses. It passed on R13's
+  database. Its cause is not yet found; the late clock of
+  ``scan_lockup_18_0`` is the first suspect, since the latch sits on the
+  core side of chain 18.
+- The layout report at the tree stage reads 367 ps of core_clk insertion on
+  wires estimated from placement, over the 350 ps limit; the routed database
+  reads 334.4 ps. The tree-stage figure of R13's database was within the
+  limit.
+- The overflow is a listed miss.
+
+Releases 1.0 and 1.1 at head: a clean clone of commit a99c8e7 with an
+empty build folder, ``make final`` and ``make eco`` at 8 threads, gave the
+DEFs of R10 (sha256 b25faaef8121cfb8...) and R11 (8f38c69c32efabe7...) byte
+for byte.

@@ -28,6 +28,13 @@ E2   6093f9a  ECO, sign-off cut  39.1          0             2.3          n/a   
 E3   6093f9a  ECO, record        39.1          0             2.3          n/a       0      15,347         101,811 (16,521)
 R11  faad410  clean ECO release  39.1          0             2.3          n/a       0      15,347         101,811 (16,521)
 R12  d3e5482  clean, release     39.1          0             2.3          262       0      15,344         101,791 (16,520)
+B0   trial    GDS, release 1.2   10.3 (flow)   0             3.2 (flow)   397       0      15,555         104,279 (16,521)
+B1   trial    GDS, release 1.2   16.4 (flow)   0             3.9 (flow)   124       0      15,511         101,991 (16,521)
+B7   trial    GDS, release 1.2   1.8 (flow)    0             3.0 (flow)   113       0      15,192         99,779 (16,521)
+B12  e337331  GDS, release 1.2   8.6 (flow)    0             3.1 (flow)   86        0      15,319         100,854 (16,521)
+R13  e337331  B12, sign-off      14.4          0             -3.8         86        0      15,319         100,854 (16,521)
+B16  e1735d7  GDS, release 1.2   5.9 (flow)    0             9.4 (flow)   101       0      15,343         101,390 (16,521)
+R14  3ba3b6c  clean, release     11.4          0             2.9          101       0      15,343         101,390 (16,521)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -61,3 +68,11 @@ R12  d3e5482  clean, release     39.1          0             2.3          262   
 - R12 is release 1.0's whole run again from a clean checkout after release
   1.1 landed: the same DEF as R10 and SIGNOFF PASS with ``--release``
   (``r11_eco.rst``).
+- B0 to B16 are the trials of release 1.2's layout (``r12_layout.rst``):
+  slack is the flow's after the repair on the routed wires, and the cell
+  count is the layout report's standard cells, spares included. R13 is the
+  sign-off run with ``--record`` on B12's database; it found hold short at
+  FF and the drop over its limit, which B16 mends.
+- R14 is release 1.2's release run from a clean checkout (``make
+  release-1.2``, database B16): SIGNOFF FAIL on one lockup latch's clock
+  slew and the open power goal (``r12_layout.rst``).
