@@ -23,12 +23,20 @@ if {$test_enable eq ""} {
   utl::error FLW 980 "No clock gate has a test enable."
 }
 
+set patterns [expr {[info exists ::env(GATE_TEST_ENABLE_NAMES)] ? $::env(GATE_TEST_ENABLE_NAMES) : "clockgate*"}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || ![string match clockgate* [$inst getName]]} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set matched 0
+  foreach pattern $patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} continue
   set iterm [$inst findITerm SE]
   $iterm disconnect
   $iterm connect [$block findNet $test_enable]
   incr moved
 }
-utl::info FLW 981 "$moved inferred clock gates take their test enable from $test_enable."
+utl::info FLW 981 "$moved clock gates take their test enable from $test_enable."

@@ -72,9 +72,17 @@ foreach {iterm old_name} $::macro_clock_pins {
     }
   }
 
+  # A memory port's own clock gate stands in for its pin on the tree.
+  set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+  set tree_pin $iterm
+  if {[dict exists $::macro_clock_gates $pin_name]} {
+    set gate [$block findInst [dict get $::macro_clock_gates $pin_name]]
+    set tree_pin [$gate findITerm CLK]
+  }
+
   # A gate that clocks memories alone has no register tree below it, so its net takes them back.
   if {$best eq ""} {
-    $iterm connect [$block findNet $old_name]
+    $tree_pin connect [$block findNet $old_name]
     utl::warn FLW 942 "No leaf buffer below $root for [$inst getName]: back on $old_name."
     continue
   }
@@ -83,12 +91,19 @@ foreach {iterm old_name} $::macro_clock_pins {
   set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
+  $tree_pin connect $net
   # The buffer stands before the pin edge, so the long wire is its input, on the trunk layers.
   set offset [ord::microns_to_dbu 3.0]
   set buffer_x [expr {[$inst getOrient] eq "R0" ? $pin_x - $offset : $pin_x + $offset}]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
+  if {$tree_pin ne $iterm} {
+    set gate_offset [ord::microns_to_dbu 1.5]
+    set offset [ord::microns_to_dbu 5.0]
+    $gate setLocation [expr {[$inst getOrient] eq "R0" ? $pin_x - $gate_offset - [[$gate getMaster] getWidth] : $pin_x + $gate_offset}] $pin_y
+    $gate setPlacementStatus PLACED
+    $buffer setLocation [expr {[$inst getOrient] eq "R0" ? $pin_x - $offset - [$macro_buffer getWidth] : $pin_x + $offset}] $pin_y
+  }
   lappend ::macro_clock_taps "[$inst getName]/[[$iterm getMTerm] getName]" clknet_macro_$index $best
   utl::info FLW 943 "[$inst getName] [[$iterm getMTerm] getName] beside [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away."
   incr index
@@ -176,6 +191,13 @@ proc input_slacks {pin} {
     if {$late ne "" && $late ne "INF" && $late < $setup} { set setup $late }
     if {$early ne "" && $early ne "INF" && $early < $hold} { set hold $early }
   }
+  if {[dict exists $::macro_clock_gates $pin]} {
+    set enable [get_pins [string map {[ \\[ ] \\]} "[dict get $::macro_clock_gates $pin]/ENA"]]
+    set late [get_property $enable slack_max]
+    set early [get_property $enable slack_min]
+    if {$late ne "" && $late ne "INF" && $late < $setup} { set setup $late }
+    if {$early ne "" && $early ne "INF" && $early < $hold} { set hold $early }
+  }
   list $setup $hold
 }
 
@@ -197,10 +219,13 @@ foreach {pin net leaf} $::macro_clock_taps {
   }
   set floor [expr {[dict get $domain_latest [clock_root [[$leaf findITerm Y] getNet]]] - $skew_room}]
 
+  # A memory behind its own gate also climbs while it is clocked later than its leaf.
+  set gated [dict exists $::macro_clock_gates $pin]
   set climbed 0
   while {1} {
     lassign [input_slacks $pin] setup hold
-    if {$hold >= $hold_goal || $setup < $setup_guard} break
+    set late [expr {$gated && [clock_arrival $pin] > $target + 10}]
+    if {($hold >= $hold_goal && !$late) || $setup < $setup_guard} break
     set tap [[$buffer findITerm A] getNet]
     set parent ""
     foreach iterm [$tap getITerms] {

@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 # registers that feed them. Their clock pins are taken off here and hung on the register tree
 # after it is built.
 set ::macro_clock_pins {}
+set ::macro_clock_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -16,6 +17,27 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       utl::error FLW 940 "[$inst getName] has no clock net."
+    }
+
+    # A memory port behind a clock gate of its own keeps it, and the gate's clock pin comes off instead.
+    if {[info exists ::env(MEMORY_CLOCK_GATES)]} {
+      set gate ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+          set gate [$other getInst]
+        }
+      }
+      if {$gate eq "" || [llength [$net getITerms]] != 2} {
+        utl::error FLW 949 "[$inst getName] [[$iterm getMTerm] getName] has no clock gate of its own."
+      }
+      if {[info exists ::env(MEMORY_GATE_CELL)]} {
+        $gate swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
+      }
+      set gate_clock [$gate findITerm CLK]
+      dict set ::macro_clock_gates "[$inst getName]/[[$iterm getMTerm] getName]" [$gate getName]
+      lappend ::macro_clock_pins $iterm [[$gate_clock getNet] getName]
+      $gate_clock disconnect
+      continue
     }
     lappend ::macro_clock_pins $iterm [$net getName]
     $iterm disconnect

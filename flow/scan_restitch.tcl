@@ -202,6 +202,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
         [$latch findITerm D] connect $source
         [$latch findITerm Q] connect $latch_out
         lassign [centre $inst] x y
+        if {[info exists ::env(LOCKUP_AT_LEAF)]} {
+          foreach iterm [$launch_leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+              lassign [centre [$iterm getInst]] x y
+            }
+          }
+        }
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         set source $latch_out

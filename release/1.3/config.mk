@@ -1,0 +1,16 @@
+# Release 1.3 keeps release 1.2's flow settings except where this file sets them again.
+include $(dir $(lastword $(MAKEFILE_LIST)))../1.2/config.mk
+
+# MEMORY CLOCK GATES
+# The gate of each memory port takes the place of the memory's clock pin in the tree: its clock pin is
+# taken off before the tree is built and hung on the register tree after it, and it is placed before
+# the memory's pin. Its test enable goes to scan_en with those of the inferred gates.
+export MEMORY_CLOCK_GATES = 1
+# A memory clock pin loads its gate with 25 fF. Behind the RTL's ICGx1, the crossing files' read clocks
+# came up to 82 ps after their leaves in the first trial (T1), so the gates are made stronger.
+export MEMORY_GATE_CELL = ICGx4_ASAP7_75t_SL
+export GATE_TEST_ENABLE_NAMES = clockgate* *.u_clock_gate.u_icg *.u_write_gate.u_icg *.u_read_gate.u_icg
+
+# SCAN
+# A lockup latch stands beside the leaf buffer that clocks it, not at the flop that it feeds.
+export LOCKUP_AT_LEAF = 1
