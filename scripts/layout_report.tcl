@@ -13,11 +13,12 @@ set utilization_target 56.0           ;# percent of the core, at the floorplan
 set utilization_tolerance 2.0
 set slvt_limit 32.0                   ;# percent of instances
 
-# RELEASE 1.2 TARGETS
-# Judged only when REPORT_TARGETS is 1.2, so earlier releases keep their verdicts.
+# RELEASE TARGETS
+# Judged only when REPORT_TARGETS is 1.2 or 1.3, so earlier releases keep their verdicts. Release 1.3
+# judges release 1.2's targets and its lockup latches.
 set targets [expr {[info exists ::env(REPORT_TARGETS)] ? $::env(REPORT_TARGETS) : ""}]
-if {$targets ni {"" 1.2}} {
-  puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2"
+if {$targets ni {"" 1.2 1.3}} {
+  puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2 or 1.3"
   exit 1
 }
 set inverter_limit 10000              ;# after routing
@@ -27,6 +28,7 @@ set hold_area_share 60.0              ;# percent of R11's area, to stay below
 set spare_share_low 0.8               ;# percent of the other standard cells
 set spare_share_high 2.0
 set spare_reach 30.0                  ;# um from a register's centre to the nearest group's centre
+set lockup_reach 20.0                 ;# um from a lockup latch's centre to its clock driver's, x plus y
 
 # Ten thousand inverters make no small test case, so a case can lower the limit.
 if {[info exists ::env(REPORT_INVERTER_LIMIT)]} {
@@ -39,7 +41,8 @@ if {[info exists ::env(REPORT_INVERTER_LIMIT)]} {
 
 # A release target that is missed after its attempts stands as a listed miss (REPORT_MISSES, from
 # the release's rows in signoff/pending): it is printed as MISS and fails nothing. A listed miss that
-# is met fails, so that its row goes.
+# is met fails, so that its row goes. From release 1.3 on, a report whose only shortfalls are listed
+# misses ends OPEN rather than PASS. Release 1.2's records cite its PASS lines, so they stay.
 set misses [expr {[info exists ::env(REPORT_MISSES)] ? $::env(REPORT_MISSES) : ""}]
 set missed {}
 
@@ -82,6 +85,11 @@ if {[catch {
   }
   source $::env(REPORT_RC)
   source [file join [file dirname [info script]] .. flow clock_root.tcl]
+
+  # Clock wires are priced as the flow prices them before routing (flow/pre_cts.tcl).
+  if {[info exists ::env(REPORT_CLOCK_WIRE_LAYER)] && $::env(REPORT_CLOCK_WIRE_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(REPORT_CLOCK_WIRE_LAYER)
+  }
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -205,9 +213,13 @@ if {[catch {
   set hold_area 0.0
   set spares {}
   set registers {}
+  set lockups {}
   foreach inst [$block getInsts] {
     set class [instance_class $inst]
     dict incr count $class
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend lockups $inst
+    }
     set master [$inst getMaster]
     if {$class in {spares flops}} {
       set box [$inst getBBox]
@@ -446,6 +458,62 @@ if {[catch {
     }
   }
 
+  # LOCKUP LATCHES
+  # A lockup latch is clocked by a leaf of the domain that launches into it. A long wire from that leaf
+  # gave one latch of release 1.2 a slow clock edge, so each must stand within reach of its driver.
+  if {$targets eq "1.3"} {
+    puts "LOCKUP LATCHES AFTER $stage"
+    if {!$tree_built} {
+      show "lockup latches" [llength $lockups] "judged after the clock tree"
+    } else {
+      proc centre {inst} {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+      }
+      set rows {}
+      set far {}
+      foreach latch [lsort -dictionary -index 0 [lmap inst $lockups {list [$inst getName] $inst}]] {
+        lassign $latch name inst
+        set net ""
+        set driver ""
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] eq "CLK" && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne ""} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+        }
+        if {$driver eq ""} {
+          lappend far "$name [expr {$net eq "" ? "no clock net" : "no driving cell"}]"
+          lappend rows [list $name [expr {$net eq "" ? "-" : [$net getName]}] - ""]
+          continue
+        }
+        lassign [centre $inst] x y
+        lassign [centre $driver] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $lockup_reach} {
+          lappend far [format "%s %.1f um" $name $distance]
+        }
+        lappend rows [list $name [$net getName] [$driver getName] $distance]
+      }
+      set verdict [judge_target "lockup latch distance" [expr {[llength $far] == 0}] \
+        [expr {[llength $far] ? "[join $far {, }] (at most [format %.0f $lockup_reach])" : "[llength $lockups] latches within reach"}]]
+      puts [format "  %-24s %-32s %-32s %8s" latch "clock net" driver um]
+      foreach row $rows {
+        lassign $row name net driver distance
+        set mark [expr {$distance ne "" && $distance <= $lockup_reach ? "PASS" : $verdict}]
+        set figure [expr {$distance eq "" ? "n/a" : [format %.1f $distance]}]
+        puts [format "  %-24s %-32s %-32s %8s %s" $name $net $driver $figure $mark]
+      }
+      show "lockup latches over [format %.0f $lockup_reach] um" [llength $far] "of [llength $lockups], centre to driver" $verdict
+    }
+  }
+
   # CLOCKS BY MODE
   # The timer takes a pin's arrival over every mode that is loaded, which hid one mode's skew behind
   # another's, so each mode is measured by a run of this script that reads that mode alone.
@@ -503,6 +571,10 @@ if {[catch {
   if {[llength $failures]} {
     puts "FAIL  layout_report $stage: [llength $failures] of [llength $checks] checks failed, the first: [lindex $failures 0]; $summary"
     exit 1
+  }
+  if {[llength $missed] && $targets eq "1.3"} {
+    puts "OPEN  layout_report $stage: [llength $checks] checks, listed misses open: [join $missed {, }]; $summary"
+    exit 0
   }
   if {[llength $missed]} {
     append summary "; listed misses: [join $missed {, }]"

@@ -53,16 +53,16 @@ def write_probes(netlist, roots, path):
     return found, None
 
 
-# High pulses that rise inside (start, stop], and whether the signal was unknown there.
+# High pulses that rise inside (start, stop], and the first time the signal was unknown there.
 def pulses(events, start, stop):
     found = []
-    unknown = False
+    unknown = None
     rise = None
     for time, value in events:
         if time > stop and rise is None:
             break
-        if value not in "01" and start < time <= stop:
-            unknown = True
+        if value not in "01" and start < time <= stop and unknown is None:
+            unknown = time
         if value == "1" and start < time <= stop:
             rise = time
         elif value == "0" and rise is not None:
@@ -71,6 +71,15 @@ def pulses(events, start, stop):
     if rise is not None:
         found.append((rise, float("inf")))
     return found, unknown
+
+
+def value_at(events, moment):
+    value = "x"
+    for time, new in events:
+        if time > moment:
+            break
+        value = new
+    return value
 
 
 def even(values, target, tolerance):
@@ -94,6 +103,8 @@ def main():
     parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--apb-wait", type=int, default=3, help="scan_clk cycles from the fall of scan_en")
     parser.add_argument("--window-limit", type=float, default=11.0, help="ns from the fall of scan_en")
+    parser.add_argument("--settle", type=float, default=2.5,
+                        help="ns from the start in which the roots and leaves may still be unknown")
     parser.add_argument("--period-tolerance", type=float, default=0.002, help="ns")
     parser.add_argument("--width-tolerance", type=float, default=0.002, help="ns")
     parser.add_argument("--late-edges", type=int, default=0,
@@ -152,18 +163,29 @@ def main():
     problems = []
     rows = []
     periods = {"core": args.core_period, "link": args.link_period}
-    previous = 0.0
     shift_pulses = 0
+
+    # The bench holds test_mode high from time 0, so the OCC flops start unknown, and the functional clocks
+    # run at once. Until test_mode and scan_en reach a mux select through their routed buffers, the first
+    # functional edges carry the unknown gate latch to the root. The first shift is therefore judged from
+    # --settle on, ahead of the first scan_clk edge, and every root and leaf must be low by then.
+    for domain in DOMAINS:
+        for point in ("root", "leaf"):
+            value = value_at(events[f"{domain}_{point}"], args.settle)
+            if value != "0":
+                problems.append(f"shift 0: {domain} {point} not settled low at {args.settle:.2f} ns ({value})")
+    previous = args.settle
     for capture, (fall, rise) in enumerate(zip(falls, rises)):
         scan_pulses, _ = pulses(events["scan_clk"], previous, fall)
         shift_pulses += len(scan_pulses)
         for domain in DOMAINS:
             for point in ("root", "leaf"):
                 seen, unknown = pulses(events[f"{domain}_{point}"], previous, fall)
-                if unknown or len(seen) != len(scan_pulses) or \
+                if unknown is not None or len(seen) != len(scan_pulses) or \
                         not even([f - r for r, f in seen], args.scan_period / 2, args.width_tolerance):
+                    went = "" if unknown is None else f" and went unknown at {unknown:.3f} ns"
                     problems.append(f"shift {capture}: {domain} {point} gave {len(seen)} pulses for "
-                                    f"{len(scan_pulses)} of scan_clk{' and went unknown' if unknown else ''}")
+                                    f"{len(scan_pulses)} of scan_clk{went}")
         previous = rise
 
         window = {}
@@ -172,8 +194,8 @@ def main():
             wanted = 1 if domain == "apb" else 2
             for point in ("root", "leaf"):
                 seen, unknown = pulses(events[f"{domain}_{point}"], fall, rise)
-                if unknown:
-                    problems.append(f"capture {capture}: {domain} {point} went unknown")
+                if unknown is not None:
+                    problems.append(f"capture {capture}: {domain} {point} went unknown at {unknown:.3f} ns")
                 if len(seen) != wanted:
                     problems.append(f"capture {capture}: {domain} {point} gave {len(seen)} pulses, not {wanted}")
                     continue
@@ -232,7 +254,7 @@ def main():
     shift_pulses += len(after)
     for domain in DOMAINS:
         seen, unknown = pulses(events[f"{domain}_root"], previous, end_time)
-        if unknown or len(seen) != len(after):
+        if unknown is not None or len(seen) != len(after):
             problems.append(f"last shift: {domain} root gave {len(seen)} pulses for {len(after)} of scan_clk")
 
     for problem in problems:

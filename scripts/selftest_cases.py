@@ -14,7 +14,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
-    # Each case's expect file holds "pass", or "fail" and words that the FAIL line must contain.
+    # Each case's expect file holds "pass", or "fail" or "open" and words that the FAIL or OPEN line must
+    # contain. An OPEN verdict, which leaves only listed misses, exits 0.
     cases = sorted(path.parent for path in Path(args.cases).glob("*/expect"))
     if not cases:
         print(f"FAIL  no cases in {args.cases}")
@@ -31,12 +32,14 @@ def main():
             output, status = result.stdout + result.stderr, result.returncode
         except subprocess.TimeoutExpired:
             output, status = "", "timeout"
-        verdicts = re.findall(r"^(PASS|FAIL)\s+(.*)$", output, re.M)
+        verdicts = re.findall(r"^(PASS|FAIL|OPEN)\s+(.*)$", output, re.M)
         for line in output.splitlines()[-6:]:
             print(f"  | {line}")
         last = verdicts[-1] if verdicts else ("", "")
         if wanted[0] == "pass":
             good = status == 0 and last[0] == "PASS"
+        elif wanted[0] == "open":
+            good = status == 0 and last[0] == "OPEN" and all(word in last[1] for word in wanted[1:])
         else:
             good = status not in (0, "timeout") and last[0] == "FAIL" and all(word in last[1] for word in wanted[1:])
         print(f"{'PASS' if good else 'FAIL'}  case {case.name}: exit {status}, {last[0] or 'no verdict'}")

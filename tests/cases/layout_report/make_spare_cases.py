@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Writes the placed DEFs of the spare-cell cases of the layout report. The route-stage cases (good_spares,
-too_many_inverters, inverters_listed_miss, listed_miss_met) were then routed by route_case.tcl in the layout tool."""
+too_many_inverters, inverters_listed_miss, listed_miss_met) were then routed by route_case.tcl in the layout tool.
+The lockup latch cases are placed only: --lockups 2 30 40 for lockup_far and lockup_listed_miss, and
+--lockups 2 6 for lockups_near and lockup_miss_met."""
 import argparse
 
-WIDTH = {"NAND2xp5": 216, "SDFHx1": 1350, "TIELOx1": 162, "INVx1": 162, "HB1xp67": 216, "DFFHQNx1": 1080}
+WIDTH = {"NAND2xp5": 216, "SDFHx1": 1350, "TIELOx1": 162, "INVx1": 162, "HB1xp67": 216, "DFFHQNx1": 1080,
+         "BUFx4": 378, "DLLx1": 810}
 SITE, ROW_H, ROW_X, ROW_Y, ROWS, SITES = 54, 270, 1026, 1080, 40, 1100
 DIE_X, DIE_Y = 62100, 13000
 
@@ -49,6 +52,8 @@ def main():
     parser.add_argument("--inverters", type=int, default=3)
     parser.add_argument("--far-register", action="store_true")
     parser.add_argument("--link-on-core", action="store_true", help="g02's link flop clocked by core_clk")
+    parser.add_argument("--lockups", type=float, nargs="+", default=[],
+                        help="a lockup latch at each of these distances in um to the right of the leaf buffer")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -88,6 +93,16 @@ def main():
         add(f"hold{index}", "HB1xp67", 20, 10.0 + 8 * index)
     for index in range(args.inverters):
         add(f"inv_{index}", "INVx1", 22, 10.0 + 3 * index)
+
+    # lockup latches on one leaf of core_clk, in the leaf buffer's row
+    if args.lockups:
+        add("clkbuf_leaf_0_core_clk", "BUFx4", 12, 10.0)
+        connect("core_clk", "clkbuf_leaf_0_core_clk", "A")
+        connect("clknet_leaf_0_core_clk", "clkbuf_leaf_0_core_clk", "Y")
+    for index, distance in enumerate(args.lockups):
+        add(f"scan_lockup_{index}_0", "DLLx1", 12, 10.0 + distance)
+        connect("clknet_leaf_0_core_clk", f"scan_lockup_{index}_0", "CLK")
+        connect("spare_g01_low", f"scan_lockup_{index}_0", "D")
 
     # the rest of the standard cells, unconnected
     for index in range(args.fillers):
