@@ -64,15 +64,19 @@ REPORT_SDCS = $(foreach mode,$(MODES),$(mode) constraints/trg_$(mode).sdc)
 REPORT_RESULTS ?= $(RESULTS)
 REPORT_DB ?= $(REPORT_RESULTS)/$(REPORT_DB_$(REPORT_STAGE))
 
-# REPORT_TARGETS=1.2 also judges release 1.2's inverters, hold buffers and spare cells.
+# REPORT_TARGETS=1.2 also judges release 1.2's inverters, hold buffers and spare cells, and 1.3 its
+# lockup latches as well.
 REPORT_TARGETS ?=
+
+# Clock wires before routing are estimated on this layer when it is set, as the flow's own estimate is.
+REPORT_CLOCK_WIRE_LAYER ?=
 
 layout-report:
 	@mkdir -p $(NETSIM_DIR)
 	@test -f '$(REPORT_DB)' || { echo "FAIL  layout_report $(REPORT_STAGE): no database $(REPORT_DB)"; exit 1; }
 	@unset REPORT_INVERTER_LIMIT; REPORT_STAGE=$(REPORT_STAGE) REPORT_DB=$(abspath $(REPORT_DB)) REPORT_LIBS='$(REPORT_LIBS)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_SDCS='$(REPORT_SDCS)' REPORT_THREADS=$(NETSIM_THREADS) \
-	  REPORT_TARGETS='$(REPORT_TARGETS)' REPORT_MISSES='$(REPORT_MISSES)' \
+	  REPORT_TARGETS='$(REPORT_TARGETS)' REPORT_MISSES='$(REPORT_MISSES)' REPORT_CLOCK_WIRE_LAYER='$(REPORT_CLOCK_WIRE_LAYER)' \
 	  timeout $(NETSIM_TIMEOUT) $(PNR_EXE) -exit -no_splash -threads $(NETSIM_THREADS) scripts/layout_report.tcl \
 	  > $(NETSIM_DIR)/layout_$(REPORT_STAGE).log 2>&1; status=$$?; \
 	  grep -v '^read \|generated-by\|^\[INFO' $(NETSIM_DIR)/layout_$(REPORT_STAGE).log; \
@@ -150,7 +154,7 @@ netsim-selftest:
 	$(call SELFTEST,scan_flush) "$(CASE_MODELS) && python3 scripts/scan_flush.py --netlist {case}/trg.v \
 	  --chain-list {case}/scan_chains.txt --models {work}/cells.v --bench tb/netlist/scan_flush_tb.sv --work {work} \
 	  --simulate '$(NETSIM_SIMULATE)'"
-	$(call SELFTEST,layout_report) "env -u REPORT_TARGETS -u REPORT_INVERTER_LIMIT -u REPORT_MISSES \$$(test -f {case}/environment && cat {case}/environment) \
+	$(call SELFTEST,layout_report) "env -u REPORT_TARGETS -u REPORT_INVERTER_LIMIT -u REPORT_MISSES -u REPORT_CLOCK_WIRE_LAYER \$$(test -f {case}/environment && cat {case}/environment) \
 	  REPORT_STAGE=\$$(cat {case}/stage) REPORT_DEF={case}/design.def \
 	  REPORT_LEFS='$(LEF_FILES)' REPORT_LIBS='$(STD_LIBS)' REPORT_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  REPORT_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \

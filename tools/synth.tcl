@@ -56,7 +56,17 @@ if {$gating} {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# EFFORT
+# SYNTH_TRIES builds so many times from other seeds and keeps the best by the estimate; SYNTH_EFFORT
+# raises the effort.
+set options {}
+if {[info exists ::env(SYNTH_TRIES)] && $::env(SYNTH_TRIES) ne ""} {
+  lappend options -tries $::env(SYNTH_TRIES)
+}
+if {[info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) ne ""} {
+  lappend options -effort $::env(SYNTH_EFFORT)
+}
+synthesize -stages $out_dir/stages {*}$options
 report_results
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
