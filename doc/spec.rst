@@ -1339,6 +1339,100 @@ BUFx4                      1        long wires, timing
   scan, untested, since the groups hold no lockup latch. Unused spares sit
   outside the scan chains, so they are not tested.
 
+Release 1.3 layout
+------------------
+
+Release 1.3 is release 1.2's layout with a clock gate in front of each
+memory port. In release 1.2 every memory is clocked in every cycle, and its
+clock pins take 117.1 mW of the 215.3 mW at the workload (R14), at 1.345 pJ
+an edge. The gates are a patch of the five memory wrappers
+(``release/1.3/memory_gates.patch``), applied to the copy of the RTL after
+``eco/rtl.patch``. No port or register sees a changed cycle, so the locked
+bench runs unchanged. The settings stand in ``release/1.3/``, the build in
+``build/trg13`` and the sign-off configuration in ``signoff/trg13.toml``.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each wrapper instantiates ``trg_clock_gate`` (an ICG) between its clock
+input and the macro, one for each clock pin.
+
+==================  ==========  ==============  =====================
+wrapper             macro pin   gate            enable
+==================  ==========  ==============  =====================
+trg_sram_64x256     clk         u_clock_gate    ren or wen
+trg_sram_256x64     clk         u_clock_gate    ren or wen
+trg_sram_256x128    clk         u_clock_gate    ren or wen
+trg_rf_64x64        wclk, rclk  u_write_gate,   wen, ren
+                                u_read_gate
+trg_rf_128x64       wclk, rclk  u_write_gate,   wen, ren
+                                u_read_gate
+==================  ==========  ==============  =====================
+
+- The enable is the one that the macro already takes (``ce_in``,
+  ``wen_in``, ``ren_in``). A single-port macro writes and reads only with
+  ``ce_in`` high, and holds ``rd_out`` while it is low, so a cycle without a
+  clock edge leaves it exactly as a cycle with the enable low did. The same
+  holds for each port of a register file. Read data in the cycle after a
+  gated cycle is the data of the last read.
+- The gate's latch is open while the clock is low, so the enable must meet
+  setup to the gate's rising edge, which comes one gate delay before the
+  macro's. The flow counts the gate's enable pin with the memory's inputs
+  when it chooses where the memory's clock joins the tree.
+- The RTL ties the test enable low. The layout joins it to scan_en, as for
+  the gates that synthesis infers. In shift every memory is then clocked in
+  every cycle, with enables, addresses and data from the shifting flops, so
+  the memories are written at random. No test reads their contents. In
+  capture, scan_en is low and each gate follows its enable, so capture
+  tests the enable paths at speed.
+- A memory clock pin loads its gate with 25 fF. The gate of the RTL is an
+  ICGx1, and the layout sizes each memory gate to ICGx4, which has the same
+  function.
+
+Clock plan
+~~~~~~~~~~
+
+- The gate takes the place of the memory's clock pin in the tree: its clock
+  pin is taken off before the tree is built, and after it the gate is
+  placed 1.5 um before the memory's pin, with a BUFx4f of its own before it
+  fed from the parent of the nearest leaf of the same ungated tree.
+- The gate's clock pin is then moved up the tree, one buffer at a time, while
+  the memory's inputs miss hold or its pin is clocked more than 10 ps after
+  that leaf, as long as the inputs and the gate's enable keep 40 ps of
+  setup. A memory stays at most 35 ps ahead of the latest register of its
+  domain.
+- Insertion to a memory pin is the tree to the leaf's parent, the buffer and
+  the gate, and must stay within the 350 ps limit. Skew is judged with the
+  memory pins counted.
+- A lockup latch is placed beside the leaf buffer that clocks it, not at
+  the flop that it feeds. In R14 the restitch after the tree left one latch
+  130 um from its leaf, and its clock slew was 78.1 ps at TT.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The estimate takes each port's share of cycles with its enable high from
+the sign-off's workload activity of release 1.2 (R13), and 1.345 pJ an edge
+on its clock pin.
+
+=========================  ======  ==============  ==============
+memories                   ports   release 1.2 mW  estimate mW
+=========================  ======  ==============  ==============
+crossing files, write      8       24.2            14.1
+crossing files, read       8       21.5            16.0
+history files, write       8       24.2            7.6
+history files, read        8       24.2            5.5
+ingress SRAMs              2       6.1             4.7
+rebuilder SRAMs            2       6.1             0.0
+retry SRAMs                4       10.8            8.5
+total                      40      117.1           56.3
+=========================  ======  ==============  ==============
+
+The 40 gates and their buffers are clocked in every cycle and add about
+1 mW and 15 um2. The estimate is therefore about 156 mW at the workload,
+against the goal of 211 mW, and 15,360 um2 of standard cells, against
+15,400 um2.
+
 RTL freeze
 ----------
 

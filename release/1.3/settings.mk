@@ -29,7 +29,10 @@ $(RELEASE_SOURCES)/applied: $(BUILD)/stamps/sources
 $(BUILD)/stamps/synth: $(RELEASE_SOURCES)/applied
 
 # SYNTHESIS AND FLOORPLAN
-SYNTH_SETTINGS = SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_SL SYNTH_CLOCK_GATE_BITS=8
+# With the memory gates, synthesis at its default effort left the crossing's freed_total behind 18 full
+# adders in series, 65 to 78 ps short after the tree in trials T1 to T4. At high effort (T5) the tree
+# stage ended 2.3 ps short and routing met setup.
+SYNTH_SETTINGS = SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_SL SYNTH_CLOCK_GATE_BITS=8 SYNTH_EFFORT=high
 FLOORPLAN_OPTIONS = --stack-gap 8.0
 EQ_HINTS = hints
 SIGNOFF_SPEF_DIR = build/signoff/trg13/parasitics
