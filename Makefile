@@ -405,6 +405,17 @@ release-1.2:
 	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg12/views/trg.lef || status=1; \
 	  exit $$status
 
+# RELEASE 1.3
+# As release 1.2's, on release 1.3's settings, configuration and build folder.
+.PHONY: release-1.3
+release-1.3:
+	$(MAKE) --no-print-directory RELEASE=1.3 signoff; status=$$?; \
+	  $(MAKE) --no-print-directory RELEASE=1.3 power-groups POWER_TABLE=build/signoff/trg13/power/instances.tsv || status=1; \
+	  $(MAKE) --no-print-directory RELEASE=1.3 congestion || grep -q '^release_1.3:congestion:overflow ' signoff/pending \
+	    || status=1; \
+	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg13/views/trg.lef || status=1; \
+	  exit $$status
+
 # The spare groups in red over the final layout (runs/r12_spares.png is release 1.2's).
 .PHONY: spare-picture
 spare-picture: $(BUILD)/final.def

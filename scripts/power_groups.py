@@ -847,11 +847,20 @@ def report(args, activity_path, report_path):
         else:
             ungated.append(name)
     gates = sorted(name for name, kind in classes.items() if kind == "clock gate")
-    occ_gates = [name for name in gates if name not in gated]
+    memory_gates = {}
+    for name in gates:
+        output = design.pin_net.get((name, "GCLK"))
+        loads = [instance for instance, _ in design.nets.get(output, []) if classes.get(instance) == "memory"]
+        if name not in gated and loads:
+            memory_gates[name] = loads[0]
+    occ_gates = [name for name in gates if name not in gated and name not in memory_gates]
     gate_power = sum(table[name][1] + table[name][2] for name in gates if name in gated)
     mux_power = dynamic["mux"] + sum(table[name][1] + table[name][2] for name in occ_gates)
     rows[2] = ("  clock gates", len(gated), gate_power, "gates with registers behind them")
     rows[3] = ("  OCC and clock-mux cells", counts["mux"] + len(occ_gates), mux_power, "")
+    if memory_gates:
+        memory_gate_power = sum(table[name][1] + table[name][2] for name in memory_gates)
+        rows.insert(3, ("  memory clock gates", len(memory_gates), memory_gate_power, "gates in front of a memory pin"))
 
     print("POWER BY GROUP")
     print(f"Table {args.table}, layout {args.def_file}.")
@@ -882,13 +891,37 @@ def report(args, activity_path, report_path):
     print(f"difference of the groups from the sign-off total: {difference * 100:+.3f}%")
     print()
 
+    # MEMORIES BY UNIT
+    # Dynamic power of each unit's macros from the table, the macro_mw that the sign-off adds, and the
+    # gates in front of their clock pins.
+    print("MEMORIES BY UNIT")
+    print(f"{'unit':16} {'macros':>6} {'table mW':>9} {'added mW':>9} {'leakage mW':>10} {'gates':>5} {'gates mW':>9}")
+    units = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0, 0.0])
+    for name, kind in classes.items():
+        if kind != "memory":
+            continue
+        figures = units[name.split(".")[0]]
+        figures[0] += 1
+        figures[1] += table[name][1] + table[name][2]
+        figures[2] += float(macro_estimates.get(design.cells[name], 0.0)) * 1e-3
+        figures[3] += table[name][3]
+    for gate, memory in memory_gates.items():
+        figures = units[memory.split(".")[0]]
+        figures[4] += 1
+        figures[5] += table[gate][1] + table[gate][2]
+    for unit, figures in sorted(units.items()):
+        print(f"{unit:16} {figures[0]:6d} {milliwatts(figures[1])} {milliwatts(figures[2])} {figures[3] * 1e3:10.3f} "
+              f"{figures[4]:5d} {milliwatts(figures[5])}")
+    print()
+
     # FLOPS BY GATING
     print("FLOPS BY GATING")
     behind = [name for items in gated.values() for name in items]
     print(f"{len(registers)} registers: {len(behind)} behind {len(gated)} clock gates, with "
           f"{sum(clock_share[name] for name in behind) * 1e3:.3f} mW on their clock pins, and {len(ungated)} on an "
           f"ungated clock, with {sum(clock_share[name] for name in ungated) * 1e3:.3f} mW. {len(occ_gates)} gates have "
-          f"no register behind them ({', '.join(occ_gates) or 'none'}).")
+          f"no register behind them ({', '.join(occ_gates) or 'none'})"
+          + (f", beside {len(memory_gates)} memory clock gates." if memory_gates else "."))
     print()
     print(f"{'clock gate':52} {'enable net':14} {'duty':>6} {'MHz':>7} {'regs':>5}")
     for gate in sorted(gated, key=lambda item: (-len(gated[item]), item)):
