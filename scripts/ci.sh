@@ -34,12 +34,16 @@ if grep -q '^coverage' signoff/ci_checks.txt 2>/dev/null; then
   step coverage signoff run signoff/trg.toml --only coverage --out build/signoff/ci-coverage -j "$cores"
 fi
 
+# RELEASE 1.3
+# The memory wrappers' patch applies after release 1.1's, and the bench passes on the patched RTL.
+step function-1.3 signoff run signoff/trg13.toml --only lock,design,bench --out build/signoff/ci-function-13 -j "$cores"
+
 # FLOW THROUGH GLOBAL PLACEMENT
-# Release 1.2, the release under work, is placed. Release 1.0's database is frozen, and make signoff
+# Release 1.3, the release under work, is placed. Release 1.0's database is frozen, and make signoff
 # rebuilds it.
 if grep -q '^flow' signoff/ci_checks.txt 2>/dev/null; then
-  step flow make ci-flow RELEASE=1.2 NUM_CORES="$cores"
-  step early make early RELEASE=1.2 NUM_CORES="$cores"
+  step flow make ci-flow RELEASE=1.3 NUM_CORES="$cores"
+  step early make early RELEASE=1.3 NUM_CORES="$cores"
 fi
 
 # EQUIVALENCE OF THE PLACED NETLIST
