@@ -70,6 +70,39 @@ def change_gate(text, register, cells):
     sys.exit(f"no gate with a complement before {register}")
 
 
+def job_lines(golden, candidate, boxes, top, libs, clocks, budget, threads, hints):
+    # The reset is left out because the proof holds from any power-up of the netlist.
+    quoted = ", ".join(f"'{lib}'" for lib in libs)
+    lines = [
+        "input_paths:",
+        f"  - ['{golden}', '{boxes}']",
+        f"  - ['{candidate}', '{boxes}']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: [{quoted}]",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: [{', '.join(clocks)}]",
+        "control_rule: off",
+        "constants: {scan_en: 0, test_mode: 0}",
+    ]
+    if hints:
+        lines.append(f"hints: ['{hints}']")
+    return lines + [f"budget_wall_s: {budget}", f"threads: {threads}", "report_json: report.json"]
+
+
+def hint_keys(path):
+    """Returns the keys that the synthesis hints ask for, such as how clock gates are compared."""
+    keys = []
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            match = re.match(r"# the job needs (\w+): (.+)$", line)
+            if match:
+                keys.append((match.group(1), match.group(2)))
+    return keys
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -93,33 +126,9 @@ def main():
     Path(args.out).parent.joinpath(args.net).write_text(text)
 
     # JOB
-    # The reset is left out because the proof holds from any power-up of the netlist.
-    quoted = ", ".join(f"'{lib}'" for lib in args.libs)
-    lines = [
-        "input_paths:",
-        f"  - ['{args.ref}', '{args.boxes}']",
-        f"  - ['{args.net}', '{args.boxes}']",
-        f"verilog_design1_top: '{args.top}'",
-        f"verilog_design2_top: '{args.top}'",
-        f"liberty_files: [{quoted}]",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: [{', '.join(args.clocks)}]",
-        "control_rule: off",
-        "constants: {scan_en: 0, test_mode: 0}",
-        f"hints: ['{args.hints}']",
-        f"budget_wall_s: {args.budget}",
-        f"threads: {args.threads}",
-        "report_json: report.json",
-    ]
-    # Keys that the synthesis hints ask for, such as how clock gates are compared
-    hints = Path(args.out).parent / args.hints / "hints.lec"
-    if hints.is_file():
-        for line in hints.read_text().splitlines():
-            match = re.match(r"# the job needs (\w+): (.+)$", line)
-            if match:
-                lines.append(f"{match.group(1)}: {match.group(2)}")
+    lines = job_lines(args.ref, args.net, args.boxes, args.top, args.libs, args.clocks, args.budget, args.threads,
+                      args.hints)
+    lines += [f"{key}: {value}" for key, value in hint_keys(Path(args.out).parent / args.hints / "hints.lec")]
     Path(args.out).write_text("\n".join(lines) + "\n")
 
 

@@ -39,15 +39,49 @@ $(BUILD)/equivalence/job.yml: $(BUILD)/synth/$(TOP).v $(RESULTS)/3_place.odb $(R
 	cp -r $(BUILD)/synth/$(EQ_HINTS) $$folder/in/stages; \
 	$(EQ_JOB) --netlist $$folder/placed_with_scan.v --out $$folder/job.yml
 
+# UNIT BY UNIT
+# A netlist with inferred clock gates is proved one unit at a time (EQ_BY_UNIT = 1), because the whole
+# proof finds no answer. Each job brings its unit's registers out and takes the registers of the other
+# units as inputs, which their own jobs prove. A job not proved or not run fails the step.
+EQ_BY_UNIT ?=
+EQ_UNIT_BUDGET_S ?= 300
+EQ_UNITS_BUDGET_S ?= 1500
+EQ_SPLIT = python3 tools/eqcheck_units.py split --record $(BUILD)/synth/registers.txt --threads $(NUM_CORES) \
+  --clocks core_clk link_clk apb_clk scan_clk --libs $(STD_LIBS) $(MACRO_LIBS)
+EQ_RUN = python3 tools/eqcheck_units.py run --tool $(EQ_TOOL) --budget $(EQ_UNIT_BUDGET_S) --total-budget $(EQ_UNITS_BUDGET_S)
+
+ifeq ($(EQ_BY_UNIT),1)
+$(BUILD)/equivalence/done: $(BUILD)/equivalence/job.yml tools/eqcheck_units.py
+	set -e; folder=$$(cd $(BUILD)/equivalence && pwd -P); rm -rf $$folder/units; \
+	$(EQ_SPLIT) --folder $$folder --out $$folder/units; \
+	$(EQ_RUN) --out $$folder/units
+	touch $@
+else
 $(BUILD)/equivalence/done: $(BUILD)/equivalence/job.yml
 	cd $$(cd $(BUILD)/equivalence && pwd -P) && $(EQ_TOOL) --config job.yml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
 	sed -n 's/.*\(Verdict: [^:]*\).*/\1/p' $(BUILD)/equivalence/eqcheck.log
 	touch $@
+endif
 
 # The check must refuse the same netlist with the gate before apb_prdata[3] swapped for its complement.
 EQ_TEST_REGISTER = u_apb_regs.apb_prdata[3]
 
 .PHONY: equivalence-test
+ifeq ($(EQ_BY_UNIT),1)
+# Unit by unit, the unit of the changed register has to end with exit 1 and the whole step has to fail.
+equivalence-test: $(BUILD)/equivalence/job.yml
+	rm -rf $(BUILD)/equivalence_test && mkdir -p $(BUILD)/equivalence_test
+	set -e; folder=$$(cd $(BUILD)/equivalence_test && pwd -P); source=$$(cd $(BUILD)/equivalence && pwd -P); \
+	unit=$$(echo '$(EQ_TEST_REGISTER)' | cut -d. -f1); \
+	$(EQ_SPLIT) --folder $$source --out $$folder/units --change-gate '$(EQ_TEST_REGISTER)'; \
+	status=0; $(EQ_RUN) --out $$folder/units || status=$$?; \
+	refused=$$(awk -F '\t' -v unit=$$unit '$$1 == unit && $$2 == 1' $$folder/units/verdicts.tsv); \
+	if [ $$status -ne 0 ] && [ -n "$$refused" ]; then \
+	  echo "PASS  one changed gate before $(EQ_TEST_REGISTER) is refused in $$unit (exit 1) and the check fails"; \
+	else \
+	  echo "FAIL  one changed gate before $(EQ_TEST_REGISTER): check exit $$status, $$unit not refused"; exit 1; \
+	fi
+else
 equivalence-test: $(BUILD)/equivalence/job.yml
 	rm -rf $(BUILD)/equivalence_test && mkdir -p $(BUILD)/equivalence_test/in
 	set -e; folder=$$(cd $(BUILD)/equivalence_test && pwd -P); source=$$(cd $(BUILD)/equivalence && pwd -P); \
@@ -59,6 +93,7 @@ equivalence-test: $(BUILD)/equivalence/job.yml
 	else \
 	  tail -20 eqcheck.log; echo "FAIL  one changed gate before $(EQ_TEST_REGISTER) ended with exit $$status, not 1"; exit 1; \
 	fi
+endif
 
 # TOOLS
 # CI stops at once if a tool that the flow or the checks call is missing.
