@@ -47,12 +47,11 @@ if grep -q '^flow' signoff/ci_checks.txt 2>/dev/null; then
 fi
 
 # EQUIVALENCE OF THE PLACED NETLIST
-# Pinned at four threads, the count at which its run time was measured. The checker finds no relation
-# between the registers of release 1.2's netlist, whose clock gates synthesis inferred, within its
-# budget, so it proves release 1.0's placed netlist (an open item of release 1.2).
+# Release 1.3's placed netlist, the one placed above, unit by unit. Pinned at four threads, the count
+# at which its run time was measured.
 if grep -q '^equivalence' signoff/ci_checks.txt 2>/dev/null; then
-  step equivalence make equivalence NUM_CORES=4
-  step equivalence-test make equivalence-test NUM_CORES=4
+  step equivalence make equivalence RELEASE=1.3 NUM_CORES=4
+  step equivalence-test make equivalence-test RELEASE=1.3 NUM_CORES=4
 fi
 
 # RELEASE 1.1

@@ -116,7 +116,21 @@ if {[catch {
       set clock_name [get_full_name $clock]
       set arrivals [dict create]
       set shared 0
-      foreach pin [all_registers -clock $clock -clock_pins] {
+      # Release 1.3 counts the memories' clock pins too; a write clock pin has no clock-to-output arc,
+      # so all_registers leaves it out.
+      set sinks [all_registers -clock $clock -clock_pins]
+      if {$targets eq "1.3"} {
+        foreach inst [$block getInsts] {
+          if {![[$inst getMaster] isBlock]} continue
+          foreach iterm [$inst getITerms] {
+            if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+              lappend sinks [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+            }
+          }
+        }
+        set sinks [lsort -unique $sinks]
+      }
+      foreach pin $sinks {
         # A pin that two clocks reach has one arrival for both, so it is only counted.
         set reaching [lmap other [get_property $pin clocks] {get_full_name $other}]
         if {$clock_name ni $reaching} {

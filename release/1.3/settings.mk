@@ -41,3 +41,7 @@ REPORT_TARGETS = 1.3
 # LISTED MISSES
 # Release targets that stay missed after their attempts, from the release's own rows in signoff/pending
 REPORT_MISSES = $(shell sed -n 's/^release_1.3:layout_report:\([a-z_]*\) .*/\1/p' signoff/pending)
+
+# EQUIVALENCE
+# The whole proof of a netlist with inferred clock gates finds no answer, so each unit is proved alone.
+EQ_BY_UNIT = 1
