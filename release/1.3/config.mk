@@ -7,7 +7,7 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../1.2/config.mk
 # the memory's pin. Its test enable goes to scan_en with those of the inferred gates.
 export MEMORY_CLOCK_GATES = 1
 # A memory clock pin loads its gate with 25 fF. Behind the RTL's ICGx1, the crossing files' read clocks
-# came up to 81 ps after their leaves in the first trial (T1), so the gates are made stronger.
+# came up to 81 ps after their leaves in the first trial (C1), so the gates are made stronger.
 export MEMORY_GATE_CELL = ICGx4_ASAP7_75t_SL
 export GATE_TEST_ENABLE_NAMES = clockgate* *.u_clock_gate.u_icg *.u_write_gate.u_icg *.u_read_gate.u_icg
 

@@ -30,7 +30,7 @@ $(BUILD)/stamps/synth: $(RELEASE_SOURCES)/applied
 
 # SYNTHESIS AND FLOORPLAN
 # With the memory gates, synthesis at its default effort left the crossing's freed_total behind 18 full
-# adders in series, 65 to 78 ps short after the tree in trials T1 to T4. At high effort (T5) the tree
+# adders in series, 65 to 78 ps short after the tree in trials C1 to C4. At high effort (C5) the tree
 # stage ended 2.3 ps short and routing met setup.
 SYNTH_SETTINGS = SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_SL SYNTH_CLOCK_GATE_BITS=8 SYNTH_EFFORT=high
 FLOORPLAN_OPTIONS = --stack-gap 8.0
