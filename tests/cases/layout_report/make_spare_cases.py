@@ -2,20 +2,22 @@
 """Writes the placed DEFs of the spare-cell cases of the layout report. The route-stage cases (good_spares,
 too_many_inverters, inverters_listed_miss, listed_miss_met) were then routed by route_case.tcl in the layout tool.
 The lockup latch cases are placed only: --lockups 2 30 40 for lockup_far and lockup_listed_miss, and
---lockups 2 6 for lockups_near and lockup_miss_met."""
+--lockups 2 6 for lockups_near and lockup_miss_met. The memory clock cases, memory_late_wclk and
+memory_late_wclk_old, are placed only, with --memory-buffers 6."""
 import argparse
 
 WIDTH = {"NAND2xp5": 216, "SDFHx1": 1350, "TIELOx1": 162, "INVx1": 162, "HB1xp67": 216, "DFFHQNx1": 1080,
          "BUFx4": 378, "DLLx1": 810}
 SITE, ROW_H, ROW_X, ROW_Y, ROWS, SITES = 54, 270, 1026, 1080, 40, 1100
 DIE_X, DIE_Y = 62100, 13000
+MEMORY, MEMORY_X, MEMORY_Y, MEMORY_H = "fakeregfile_64x64", 40000, 13500, 28000
 
 
-def tracks():
+def tracks(die_y):
     out = []
     def t(layer, xo, xp, yo, yp):
         out.append(f"TRACKS X {xo} DO {(DIE_X - xo) // xp + 1} STEP {xp} LAYER {layer} ;")
-        out.append(f"TRACKS Y {yo} DO {(DIE_Y - yo) // yp + 1} STEP {yp} LAYER {layer} ;")
+        out.append(f"TRACKS Y {yo} DO {(die_y - yo) // yp + 1} STEP {yp} LAYER {layer} ;")
     for layer in ("Pad", "M9", "M8"):
         t(layer, 116, 80, 116, 80)
     t("M7", 16, 64, 16, 64)
@@ -25,7 +27,7 @@ def tracks():
     t("M3", 9, 36, 9, 36)
     out.append(f"TRACKS X 9 DO {(DIE_X - 9) // 36 + 1} STEP 36 LAYER M2 ;")
     for yo in (45, 81, 117, 153, 189, 225, 270):
-        out.append(f"TRACKS Y {yo} DO {(DIE_Y - yo) // 270 + 1} STEP 270 LAYER M2 ;")
+        out.append(f"TRACKS Y {yo} DO {(die_y - yo) // 270 + 1} STEP 270 LAYER M2 ;")
     t("M1", 9, 36, 9, 36)
     return out
 
@@ -54,6 +56,8 @@ def main():
     parser.add_argument("--link-on-core", action="store_true", help="g02's link flop clocked by core_clk")
     parser.add_argument("--lockups", type=float, nargs="+", default=[],
                         help="a lockup latch at each of these distances in um to the right of the leaf buffer")
+    parser.add_argument("--memory-buffers", type=int,
+                        help="a register file above the rows, its wclk through this many clock buffers from core_clk")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -104,6 +108,20 @@ def main():
         connect("clknet_leaf_0_core_clk", f"scan_lockup_{index}_0", "CLK")
         connect("spare_g01_low", f"scan_lockup_{index}_0", "D")
 
+    # register file with a late write clock
+    die_y = DIE_Y
+    if args.memory_buffers is not None:
+        die_y = MEMORY_Y + MEMORY_H + 1500
+        components.append(f"    - mem_0 {MEMORY} + PLACED ( {MEMORY_X} {MEMORY_Y} ) N ;")
+        connect("core_clk", "mem_0", "rclk")
+        source = "core_clk"
+        for index in range(args.memory_buffers):
+            add(f"clkbuf_mem_{index}", "BUFx4", 20, 32.0 + 3 * index)
+            connect(source, f"clkbuf_mem_{index}", "A")
+            source = f"clknet_mem_{index}"
+            connect(source, f"clkbuf_mem_{index}", "Y")
+        connect(source, "mem_0", "wclk")
+
     # the rest of the standard cells, unconnected
     for index in range(args.fillers):
         row = 24 + index % 16
@@ -111,11 +129,11 @@ def main():
 
     pins = [("core_clk", 5388), ("link_clk", 3228)]
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN tiny ;", "UNITS DISTANCE MICRONS 1000 ;",
-             f"DIEAREA ( 0 0 ) ( {DIE_X} {DIE_Y} ) ;"]
+             f"DIEAREA ( 0 0 ) ( {DIE_X} {die_y} ) ;"]
     for row in range(ROWS):
         lines.append(f"ROW ROW_{row} asap7sc7p5t {ROW_X} {ROW_Y + row * ROW_H} {'N' if row % 2 == 0 else 'FS'} "
                      f"DO {SITES} BY 1 STEP {SITE} 0 ;")
-    lines += tracks()
+    lines += tracks(die_y)
     lines.append(f"COMPONENTS {len(components)} ;")
     lines += components
     lines.append("END COMPONENTS")
