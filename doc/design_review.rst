@@ -266,3 +266,85 @@ them:
      - minor
      - An AOI22 with an INVx2 of the group.
      - none (text)
+
+Release 1.3 memory clock gates
+------------------------------
+
+The memory clock gates of release 1.3 (specification, Release 1.3 layout)
+were reviewed by working six cases through the plan on trial C2's routed
+database, at SS and FF with the flow's extraction: the enable's setup at the
+gate, hold at the memory inputs, read data after a gated cycle, the gates in
+shift and capture, skew and insertion with the memory pins counted, and the
+power estimate. The faults and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - M1
+     - The layout report refused ``REPORT_TARGETS = 1.3``, and it is the
+       only place where skew and insertion are judged against the
+       specification's 80 ps and 350 ps, so release 1.3 had no such check.
+     - critical
+     - The report takes 1.3 and judges release 1.2's targets and the
+       lockup latches' distance for it.
+     - layout report cases ``lockup_far``, ``lockups_near``,
+       ``lockup_listed_miss``, ``lockup_miss_met``
+   * - M2
+     - The report took its sinks from ``all_registers -clock_pins``, which
+       leaves out the 16 register files' ``wclk`` pins (no clock-to-output
+       arc). The two latest memory pins of C2, the crossing files' write
+       clocks at 353.9 and 353.6 ps, were not counted.
+     - critical
+     - For release 1.3 every ``[rw]?clk`` pin of a macro is a sink of its
+       clock. C6 counts 9,843 core_clk sinks, 16 more than before.
+     - layout report in the release run; the case ``memory_late_wclk``
+   * - M3
+     - Those two write clocks were over the 350 ps insertion limit in C2
+       (353.9 ps in func, 357.1 ps in shift), and the climb in
+       ``flow/post_cts.tcl`` has no bound on insertion. The ICGx4 adds 47 to
+       48 ps between its clock pin and the memory pin.
+     - major
+     - No bound was added. With synthesis at high effort (C5, C6) the
+       latest pin of either domain, memory pins counted, is at 330.9 ps
+       (core_clk) and 334.0 ps (link_clk) in every mode.
+     - layout report in every mode, every run
+
+The cases that showed no fault:
+
+- Enable setup at SS: every gate's ENA is timed as a clock-gating check.
+  The worst is 99.2 ps at ``u_crossing.g_bank[3].u_bank.u_read_gate``,
+  from the port tx_ready, against 132.4 ps for the same enable at the
+  macro's ``ren_in``. In func scan_en is held at 0, so SE is constant. With
+  the kit's raw Liberty, OpenSTA passes no edge through an ICG whose ENA or
+  SE is held at 1, so an own check on those files would leave the memories
+  unclocked in shift. The sign-off reads copies without that condition.
+- Hold at FF: the worst memory input had 10.2 ps
+  (``u_crossing.g_bank[5]`` ``ren_in``), the worst gate enable 59.4 ps.
+- Read data after a gated cycle: a bench held ``trg_sram_256x128`` and
+  ``trg_rf_64x64`` with and without the gate, with random enables,
+  addresses and data changing at the edge, 1 ps after it, at the falling
+  edge and 1 ps before the next edge. No mismatch in five seeds of 50,000
+  cycles in the four-state simulator, or in 20,000 cycles in Verilator. A
+  gate enabled by ``wen`` alone gave 5,399 mismatches. In Verilator, an
+  ``initial`` process that writes a memory input by a nonblocking
+  assignment right after the edge does make the gated macro take the new
+  value. The bench of ``tb/`` drives the port that reaches the read enables
+  (tx_ready) from an ``always`` block, so it is not affected, and all
+  twelve of its runs pass alike on releases 1.2 and 1.3.
+- Shift and capture: all 40 gates take SE from scan_en through buffers
+  alone. In shift every memory gets every scan_clk edge, and in capture a
+  gate passes an OCC pulse only with its enable high.
+- Skew with all 40 memory pins, SS, func: 68.9 ps in core_clk and 50.4 ps
+  in link_clk on C2.
+- Power: the estimate was recomputed row by row (117.1 to 56.3 mW). The
+  retry SRAMs' share hangs on one long enable, and under steady traffic
+  they save nothing. The gates take 0.17 mW and their buffers 0.20 mW.
+
+Not checked by the review: hold and insertion with the sign-off's own
+extraction, and the capture pulses at a memory in a netlist simulation.
