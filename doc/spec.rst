@@ -1458,9 +1458,11 @@ with the run that made it.
   none. Detailed routing clears them (R8).
 - Release 1.2 (R14) misses its targets on power (215.3 mW against 211 mW,
   the memories' clock pins being clocked in every cycle), inverters (16,729
-  against 10,000) and global route overflow (101 tracks), one lockup latch's
-  clock slew at TT, and the capture simulation with SS routed delays
-  (``runs/r12_layout.rst``).
+  against 10,000) and global route overflow (101 tracks), and one lockup
+  latch's clock slew at TT (``runs/r12_layout.rst``). Release 1.3 gates the
+  memory clocks and places the lockup latches at their leaf buffers. Its
+  inverters (16,284) and overflow (96 tracks) stay missed
+  (``runs/r13_layout.rst``).
 - The RTL changed after the freeze for timing (respacer, ingress, history,
   crossing) and for the four-state bench (stage writer). Each change has its
   reason in its commit.
