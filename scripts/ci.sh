@@ -36,6 +36,7 @@ fi
 
 # RELEASE 1.3
 # The memory wrappers' patch applies after release 1.1's, and the bench passes on the patched RTL.
+step sources-1.3 make release-sources RELEASE=1.3
 step function-1.3 signoff run signoff/trg13.toml --only lock,design,bench --out build/signoff/ci-function-13 -j "$cores"
 
 # FLOW THROUGH GLOBAL PLACEMENT

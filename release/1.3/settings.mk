@@ -45,3 +45,7 @@ REPORT_MISSES = $(shell sed -n 's/^release_1.3:layout_report:\([a-z_]*\) .*/\1/p
 # EQUIVALENCE
 # The whole proof of a netlist with inferred clock gates finds no answer, so each unit is proved alone.
 EQ_BY_UNIT = 1
+
+# The patched copy alone, for the sign-off's function checks
+.PHONY: release-sources
+release-sources: $(RELEASE_SOURCES)/applied
