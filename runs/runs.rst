@@ -35,6 +35,12 @@ B12  e337331  GDS, release 1.2   8.6 (flow)    0             3.1 (flow)   86    
 R13  e337331  B12, sign-off      14.4          0             -3.8         86        0      15,319         100,854 (16,521)
 B16  e1735d7  GDS, release 1.2   5.9 (flow)    0             9.4 (flow)   101       0      15,343         101,390 (16,521)
 R14  3ba3b6c  clean, release     11.4          0             2.9          101       0      15,343         101,390 (16,521)
+C1   trial    GDS, release 1.3   -23.6 (flow)  n/a           10.0 (flow)  63        n/a    n/a            n/a
+C2   trial    GDS, release 1.3   -49.6 (flow)  n/a           10.1 (flow)  79        n/a    n/a            n/a
+C3   trial    GDS, release 1.3   -42.3 (flow)  n/a           10.1 (flow)  79        n/a    n/a            n/a
+C4   trial    GDS, release 1.3   -15.1 (flow)  n/a           10.0 (flow)  61        n/a    n/a            n/a
+C5   trial    GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96        0      n/a            n/a
+C6   0f61ea3  GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96        0      n/a            n/a
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
