@@ -1,6 +1,48 @@
 Maturin-TRG releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout of release 1.1's function with a clock
+gate in front of each memory port, so that a memory is clocked only in the
+cycles that use it. No port or register sees another cycle: the locked bench
+passes unchanged with the same link fill (98.79%). The outline and all
+1,059 pins are release 1.0's. It is built by ``make release-1.3`` from
+``release/1.3/`` in ``build/trg13``, and signed off on
+``signoff/trg13.toml``. Releases 1.0, 1.1 and 1.2 are untouched: at commit
+757644d, from a clean clone with an empty build folder at 8 threads, ``make
+final``, ``make eco`` and ``make RELEASE=1.2 final`` gave the DEFs of R10,
+R11 and R14 byte for byte (sha256 b25faaef..., 8f38c69c..., d368c40c...).
+
+What changed (``doc/spec.rst``, Release 1.3 layout):
+
+- 40 clock gates in the five memory wrappers (``release/1.3/memory_gates.patch``),
+  one for each memory clock pin, enabled by the enable that the macro
+  already takes, with their test enable on scan_en
+- each gate placed before its memory's pin and hung on the register tree
+  after it is built, in the memory pin's place, sized to ICGx4, and moved up
+  the tree while its memory is clocked more than 10 ps after its leaf
+- lockup latches placed beside the leaf buffer that clocks them
+- synthesis at high effort, after the memory wrappers' patch had left a
+  counter behind 18 full adders in series (``runs/r13_layout.rst``)
+- no power recovery after the tree
+- the equivalence check of ``tools/`` unit by unit, and CI on release 1.3
+
+Run R16 started from a clean clone of commit 017b38b with an empty build
+folder and an empty HOME, and ran ``make release-1.3 NUM_CORES=8
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 119 minutes. Its DEF equals trial
+C6's (sha256 b48b00e7960c79fb...). It gave SIGNOFF FAIL on
+``signoff/trg13.toml``: 29 checks passed (equiv, rtl, gatesim, slack 63 of
+63, clocks, ir 1.33%, drc, lvs, coverage, mutants, record 16 of 16, rebuilt
+4 of 4 among them), and ``goals`` failed on the standard-cell area, 15,436
+um2 against 15,400, open in ``signoff/pending``. Power is 154.4 mW against
+211 mW. Every own check passed: the scan flush, the four-state reset, the
+capture simulation without delays and with SS and FF delays, the layout
+report at every stage (OPEN at route and final, inverters listed), the view
+checks, power by group and the LEF comparison with release 1.0. Global route
+overflow (96 tracks) is a listed miss. Release 1.3 is not signed off.
+
 Release 1.2
 -----------
 
@@ -180,3 +222,191 @@ Its known limitations, which release 1.1 keeps:
   depth target at synthesis, 3,436 hold buffers where a third of R5's 9,436
   was the aim (memory inputs), and one surviving control mutant. The README
   gives each with its cause.
+
+Figures of releases 1.0 to 1.2
+------------------------------
+
+These were the README's figures until release 1.3. Each names the run that made it.
+
+.. image:: ../runs/layout.png
+   :width: 480
+
+The first picture shows run R10: the memories and the clock nets.
+
+
+Release 1.0 is signed off. The release run R10, from a clean checkout with
+an empty build folder, gave SIGNOFF PASS with ``--release`` (30 checks passed,
+``record`` compared with ``runs/signoff.csv``, ``rebuilt`` with the committed
+views), and every own check passed (``runs/r10_release.rst``,
+``doc/release.rst``). The layout is that of commit 24d1306, with the RTL
+changed after the freeze for timing. The open items in the README are targets
+that are not met, none of them a sign-off failure.
+
+Release 1.1 reports an Ack or Nak outside the accepted sequence range as a
+Data Link Protocol Error in LINK_ERR[2], and its ID reads 0x54524702. It is a
+functional ECO on release 1.0's routed database: 33 cells added, 13 removed,
+none moved or resized, 148 nets rerouted, pins, outline and placement of
+release 1.0 kept (``runs/r11_eco.rst``). Release 1.1 is signed off: the
+release run R11, ``make eco-signoff`` from a clean checkout of commit faad410
+with an empty build folder, gave SIGNOFF PASS on ``signoff/trg_eco.toml``
+with ``--release`` (31 checks passed, ``frozen`` against release 1.0's DEF,
+``record`` and ``rebuilt`` against ``views/1.1``), and every own check passed
+on the ECO's database. Release 1.0's database was rebuilt byte for byte in
+the same run.
+
+.. image:: ../runs/r11_eco.png
+   :width: 480
+
+The second picture shows R11's ECO cells in red over release 1.0's layout.
+
+Release 1.2 is a new base layout of release 1.1's function, in release 1.0's
+outline and with its pins (the LEFs are equal in size and all 1,059 pins).
+It carries 44 groups of spare cells, a group within 27 um of every register,
+so that a later fix can be made in metal alone, and it has fewer hold
+buffers, inferred clock gates and a smaller cell area
+(``doc/release.rst``, ``runs/r12_layout.rst``). Its whole run is ``make
+release-1.2``, on ``signoff/trg12.toml``. The release run R14 is described
+below. Release 1.2 is not signed off: the release run R14, from a clean
+checkout of commit 3ba3b6c, gave SIGNOFF FAIL with 28 checks passed and two
+failed, ``clocks`` (one lockup latch's clock slew, 78 ps against 60 ps at
+TT) and ``goals`` (power, 215.3 mW against 211 mW, open in
+``signoff/pending``), and two own checks failed (Open, below). Inverters and
+global route overflow are listed misses too.
+
+.. image:: ../runs/r12_spares.png
+   :width: 480
+
+The third picture shows release 1.2's spare groups in red, the macros in
+grey and the routing channels between the stacked register files (B16, the
+database of R14).
+
+Figures of R10 are from the layout of commit 24d1306 (views committed in
+7832487), which a clean checkout rebuilds byte for byte at 8 threads.
+
+============================  ============================  =========================================  ==================
+target                        specification                 measured                                   run
+============================  ============================  =========================================  ==================
+link fill, workload at 1.8:1  98% or more                   98.79%                                     R10 sign-off bench
+UpdateFC to TX                9 link cycles                 9 (P, NP, Cpl)                             R10 sign-off bench
+setup, every mode, SS/TT/FF   0 ps or more                  +39.1 ps (func and capture SS)             R10 sign-off
+hold, every mode, SS/TT/FF    0 ps or more                  +2.3 ps (FF, every mode)                   R10 sign-off
+insertion from the clock pin  350 ps or less                336 ps (core_clk)                          R10 layout report
+skew per domain               80 ps or less                 62.7 ps (core_clk), 40.1 ps (link_clk)     R10 layout report
+IR drop per rail              3% or less                    1.87% VDD, 2.01% VSS                       R10 sign-off
+power, workload at TT         none                          216.1 mW, 164.8 of it memories (estimate)  R10 sign-off
+SLVT share of instances       32% or less                   18.1%                                      R10 layout report
+die area (goal)               50,550 um2 or less            50,137 um2 (outline frozen with the RTL)   R10 sign-off goals
+synthesized cells             about 50,000 (limit 100,000)  87,253 (planned size corrected to 88,000)  R10 sign-off size
+flops                         16,800 or fewer               16,520                                     R10
+hold buffers after routing    counted by class              3,436 (9,436 in R5)                        R10 hold classes
+global route overflow         none                          262 tracks (1,151 in R5)                   R10 flow
+scan chains                   32 of 550 or fewer            32 of 514 to 518, all shift whole          R10 netlist checks
+utilization at the floorplan  56%                           56.8% (59.3% with scan flops)              R10 layout report
+DRC, LVS, antenna             clean                         clean (ASAP7 has no antenna rules)         R10 sign-off
+coverage                      90% of lines and branches     99.06% lines, 98.19% branches              R10 sign-off
+mutants                       85% of 30, 70% of 20 control  30 of 30, 19 of 20 control                 R10 sign-off
+============================  ============================  =========================================  ==================
+
+Release 1.1 against the same targets, where the ECO moved a figure, and its
+own goals:
+
+============================  ============================  =========================================  ==================
+target                        specification                 measured                                   run
+============================  ============================  =========================================  ==================
+out-of-range Ack and Nak      DL_PROTOCOL in LINK_ERR[2]    replay passes on 1.1, fails on 1.0 (CI)    R11, CI f492a17   
+setup, every mode, SS/TT/FF   0 ps or more                  +39.1 ps (func and capture SS), as R10     R11 sign-off
+hold, every mode, SS/TT/FF    0 ps or more                  +2.3 ps (FF, every mode), as R10           R11 sign-off
+cells added (goal)            150 or fewer                  33 (13 gates removed, none resized)        R11 sign-off frozen
+nets rerouted (goal)          400 or fewer                  148                                        R11 sign-off frozen
+pins, outline, placement      as release 1.0                kept (13 removed gates listed)             R11 sign-off frozen
+die area (goal)               50,550 um2 or less            50,137 um2                                 R11 sign-off goals
+link fill, workload at 1.8:1  98% or more                   98.79%                                     R11 sign-off bench
+skew over a whole domain      80 ps or less                 67.1 ps (scan_clk in shift, three roots)   R11 layout report
+scan chains                   32 of 550 or fewer            32 of 514 to 518, all shift whole          R11 netlist checks
+coverage                      90% of lines and branches     99.14% lines, 98.28% branches              R11 sign-off
+mutants                       85% of 30, 70% of 20 control  30 of 30, 19 of 20 control                 R11 sign-off
+============================  ============================  =========================================  ==================
+
+Release 1.2 against release 1.1, from the release run R14 (database B16,
+commit 3ba3b6c) and R11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 16
+
+   * - target (release 1.2)
+     - release 1.1 (R11)
+     - release 1.2 (R14)
+     - run
+   * - spare cells, about 1%
+     - none
+     - 1,232 (1.23%) in 44 groups, worst register 27.0 um from a group
+     - R14 layout report
+   * - inverters, 10,000 or fewer
+     - 16,732
+     - 16,729 (missed)
+     - R14 layout report
+   * - hold buffers, 2,000 or fewer, below 60% of R11's area
+     - 3,436, 257.7 um2
+     - 1,545, 105.0 um2
+     - R14 layout report
+   * - hold buffers by class (area um2)
+     - scan 106 (7.8), functional 407 (29.6), memory 2,119 (152.6), ports 804 (67.8)
+     - scan 48 (2.9), functional 200 (12.0), memory 948 (68.7), ports 349 (21.5)
+     - hold classes at FF
+   * - global route overflow, none
+     - 262: M6 215, M4 15, M2 11, M7 10, M3 7, M5 4
+     - 101: M6 59, M3 19, M2 9, M5 7, M7 4, M4 3 (missed)
+     - make congestion
+   * - power at the workload, TT, 211 mW or less
+     - 216.1 mW
+     - 215.3 mW (missed)
+     - R14 sign-off power
+   * - power by group, mW
+     - clock tree 8.78, gates 0.12, clock pins 13.95, registers 5.96, logic 22.11, memories 161.74, leakage 3.44
+     - clock tree 9.72, gates 0.40, clock pins 12.61, registers 5.94, logic 21.54, memories 161.72, leakage 3.42
+     - make power-groups
+   * - flops by gating
+     - 10,972 behind 90 gates, 5,549 ungated
+     - 12,403 behind 259 gates, 4,208 ungated
+     - make power-groups
+   * - cell area, below 15,347 um2
+     - 15,346.7 um2
+     - 15,342.5 um2
+     - R14 sign-off goals
+   * - setup, every mode, SS/TT/FF
+     - +39.1 ps
+     - +11.4 ps (func and capture SS)
+     - R14 sign-off slack
+   * - hold, every mode, SS/TT/FF
+     - +2.3 ps
+     - +2.9 ps (shift FF)
+     - R14 sign-off slack
+   * - skew per domain, 80 ps or less
+     - 67.1 ps (scan_clk)
+     - 49.9 ps (core_clk, scan_clk)
+     - R14 layout report
+   * - insertion, 350 ps or less
+     - 336.2 ps
+     - 334.4 ps routed; 367 ps estimated at the tree (failed)
+     - R14 layout report
+   * - SLVT share, 32% or less
+     - 18.9%
+     - 15.7%
+     - R14 layout report
+   * - static IR drop, 3% or less
+     - 2.01%
+     - 1.84%
+     - R14 sign-off ir
+   * - scan chains
+     - 32 of 514 to 518 flops
+     - 32 of 514 to 517 flops, 88 spare flops off them
+     - R14 netlist checks
+   * - clock slew at TT
+     - met
+     - 78.1 ps at one lockup latch against 60 (failed)
+     - R14 sign-off clocks
+   * - die, link fill (goals)
+     - 50,137 um2, 98.79%
+     - 50,137 um2, 98.79%
+     - R14 sign-off goals

@@ -52,6 +52,7 @@ C3   no power recovery                       -514.3      -78.4       -42.3      
 C4   synthesis, 4 tries                      -409.6      -68.2       -15.1       61        n/a          n/a
 C5   synthesis at high effort                -475.0      -2.3        +2.0        96        330.9        16,284
 C6   C5 at 8 threads, the release's settings -475.0      -2.3        +2.0        96        330.9        16,284
+C7   C6 with power recovery again           -475.0      -2.3        +0.9        96        n/a          n/a
 ===  ======================================  ==========  ==========  ==========  ========  ===========  =========
 
 Insertion is the latest core_clk arrival at SS on the routed wires. From C5
@@ -66,6 +67,66 @@ C5 and C6 hold 1,824 hold buffers (134.6 um2), 16,284 inverters, skew 51.3 ps
 in core_clk and 48.8 ps in link_clk with the memory pins counted, insertion
 330.9 ps (core_clk) and 334.0 ps (link_clk) in func and capture, and two
 lockup latches 4.7 and 0.9 um from their leaf buffers.
+
+Record run R15
+--------------
+
+R15 ran the sign-off's checks that give the main figures, with clocks,
+electrical and goals, on C6's database with ``--record`` (``signoff run
+signoff/trg13.toml --only bench,size,placement,routing,power,slack,
+exceptions,constrained,electrical,clocks,goals --record``, 85 minutes at
+``-j 4``). Ten checks passed, clocks among them, and goals failed on the
+cell area::
+
+  PASS  slack        63 of 63 items passed, 1472 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail cell_area_um2: 15436 (at most 15400)
+  figures: ... cell_area_um2=15436 ... power_mw=154.36 ... setup_slack_ns=0.009023 hold_slack_ns=0.003656 ...
+
+Against release 1.2, C6 has 279 more hold buffers (1,824, +29.6 um2), 135
+more other buffers, and the 40 memory gates as ICGx4 (12.2 um2), and 445
+fewer inverters. C7, C6 with the power recovery after the tree again, met
+setup on the routed wires (+0.9 ps) and left the cell area at 15,436 um2, since
+the recovery swaps threshold flavours of equal area. The area goal stays
+open in ``signoff/pending`` with one attempt made.
+
+Power by group
+--------------
+
+The sign-off's table of R15 at the workload, TT, split by ``make
+power-groups`` (for release 1.2, R13's table on B12's database, the one
+in the build folder), in mW:
+
+=================================  =========  =========
+group                              R13        R15
+=================================  =========  =========
+clock tree buffers and inverters   9.59       9.01
+register clock gates               0.41       0.40
+memory clock gates                 none       0.33
+register clock pins                12.61      12.59
+registers, less clock pins         5.94       5.83
+inverters                          5.20       4.83
+hold buffers                       0.38       0.49
+port buffers                       1.15       1.12
+other logic                        14.79      15.35
+memories, table                    117.72     56.97
+memories, macro_mw added           44.00      44.00
+leakage                            3.43       3.43
+total                              215.20     154.36
+=================================  =========  =========
+
+By memory unit, the macros' power in the table against the estimate of the
+specification (clock pins alone):
+
+===========  ======  =========  ========  =========  ========
+unit         macros  R13 mW     estimate  R15 mW     gates mW
+===========  ======  =========  ========  =========  ========
+u_crossing   8       45.98      30.1      30.31      0.17
+u_history    8       48.62      13.1      13.22      0.08
+u_ingress    2       6.30       4.7       4.91       0.03
+u_rebuilder  2       6.06       0.0       0.00       0.00
+u_retry      4       10.76      8.5       8.53       0.05
+===========  ======  =========  ========  =========  ========
 
 Insertion at the tree stage
 ---------------------------

@@ -41,6 +41,8 @@ C3   trial    GDS, release 1.3   -42.3 (flow)  n/a           10.1 (flow)  79    
 C4   trial    GDS, release 1.3   -15.1 (flow)  n/a           10.0 (flow)  61        n/a    n/a            n/a
 C5   trial    GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96        0      n/a            n/a
 C6   0f61ea3  GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96        0      n/a            n/a
+R15  0f61ea3  C6, record         9.0           0             3.7          96        0      15,436         n/a
+C7   trial    GDS, release 1.3   0.9 (flow)    0             9.8 (flow)   96        n/a    15,436         n/a
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -82,3 +84,8 @@ C6   0f61ea3  GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96    
 - R14 is release 1.2's release run from a clean checkout (``make
   release-1.2``, database B16): SIGNOFF FAIL on one lockup latch's clock
   slew and the open power goal (``r12_layout.rst``).
+- C1 to C7 are the trials of release 1.3's layout (``r13_layout.rst``),
+  slack and counts as for B0 to B16. R15 is the sign-off run with
+  ``--record`` of the checks that give the main figures, on C6's database;
+  its rows in ``signoff.csv`` were committed in 017b38b, the commit that R16
+  started from. C7 tried the power recovery again for area.
