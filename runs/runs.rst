@@ -43,6 +43,7 @@ C5   trial    GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96    
 C6   0f61ea3  GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96        0      n/a            n/a
 R15  0f61ea3  C6, record         9.0           0             3.7          96        0      15,436         n/a
 C7   trial    GDS, release 1.3   0.9 (flow)    0             9.8 (flow)   96        n/a    15,436         n/a
+R16  017b38b  clean, release     9.0           0             3.7          96        0      15,436         n/a
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
