@@ -273,6 +273,13 @@ the chain list with the placed database. Each ``scan_out`` is gated by
 scan_en, so it is 0 outside shift. The OCC flops and the reset synchronizers
 are not on the chains.
 
+Test mode is entered from mission mode. The OCC flops are cleared
+synchronously while test_mode is low, so core_clk and link_clk must run,
+each for at least two edges, before test_mode rises. Every clock is then
+held still from one scan_clk period before the rise of test_mode to one
+period after it. scan_en rises while scan_clk is low, and core_clk and
+link_clk start again before the first shift.
+
 Figures for the chip
 --------------------
 

@@ -53,17 +53,19 @@ def write_probes(netlist, roots, path):
     return found, None
 
 
-# High pulses that rise inside (start, stop], and the first time the signal was unknown there.
-def pulses(events, start, stop):
+# High pulses that rise inside (start, stop], or [start, stop] when closed, and the first time the signal
+# was unknown there.
+def pulses(events, start, stop, closed=False):
     found = []
     unknown = None
     rise = None
     for time, value in events:
         if time > stop and rise is None:
             break
-        if value not in "01" and start < time <= stop and unknown is None:
+        inside = (start <= time if closed else start < time) and time <= stop
+        if value not in "01" and inside and unknown is None:
             unknown = time
-        if value == "1" and start < time <= stop:
+        if value == "1" and inside:
             rise = time
         elif value == "0" and rise is not None:
             found.append((rise, time))
@@ -80,6 +82,15 @@ def value_at(events, moment):
             break
         value = new
     return value
+
+
+# A level logged twice counts once.
+def levels(events):
+    found = []
+    for time, value in events:
+        if not found or found[-1][1] != value:
+            found.append((time, value))
+    return found
 
 
 def even(values, target, tolerance):
@@ -103,8 +114,12 @@ def main():
     parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--apb-wait", type=int, default=3, help="scan_clk cycles from the fall of scan_en")
     parser.add_argument("--window-limit", type=float, default=11.0, help="ns from the fall of scan_en")
-    parser.add_argument("--settle", type=float, default=2.5,
-                        help="ns from the start in which the roots and leaves may still be unknown")
+    parser.add_argument("--start", choices=("stopped", "running", "uncleared"), default="stopped",
+                        help="the bench's test mode entry; running and uncleared are bad inputs")
+    parser.add_argument("--clear-edges", type=int, default=2,
+                        help="core_clk and link_clk edges needed with test_mode low before it rises")
+    parser.add_argument("--quiet", type=float, default=10.0,
+                        help="ns without an edge of any clock on either side of the rise of test_mode")
     parser.add_argument("--period-tolerance", type=float, default=0.002, help="ns")
     parser.add_argument("--width-tolerance", type=float, default=0.002, help="ns")
     parser.add_argument("--late-edges", type=int, default=0,
@@ -132,7 +147,8 @@ def main():
     log.unlink(missing_ok=True)
     ok, status, seconds, tail = simulate(
         args.simulate, "occ_capture_tb", [*args.models, *args.netlist, work / "occ_probes.sv", args.bench], work,
-        [f"+log={log.resolve()}", f"+captures={args.captures}", f"+apb_wait={args.apb_wait}"], args.timeout)
+        [f"+log={log.resolve()}", f"+captures={args.captures}", f"+apb_wait={args.apb_wait}",
+         f"+start={args.start}"], args.timeout)
     if not ok:
         return report_failure(NAME, f"simulation ended with {status} after {seconds:.0f} s", tail)
     if not log.is_file():
@@ -154,8 +170,19 @@ def main():
         return report_failure(NAME, "the bench stopped before its end", tail)
     end_time = max(time for series in events.values() for time, _ in series)
 
-    falls = [time for time, value in events["scan_en"] if value == "0"]
-    rises = [time for time, value in events["scan_en"] if value == "1"]
+    test_mode = levels(events["test_mode"])
+    if [value for _, value in test_mode] not in (["0", "1"], ["1"]):
+        return report_failure(NAME, f"test_mode went {' '.join(value for _, value in test_mode) or 'unlogged'}, "
+                                    f"not up once and then held")
+    entry = test_mode[-1][0]
+    first_edge = next((time for time, value in events["scan_clk"] if value == "1"), None)
+    if first_edge is None:
+        return report_failure(NAME, "scan_clk never rose")
+    scan_en = levels(events["scan_en"])
+    if any(value not in "01" for _, value in scan_en):
+        return report_failure(NAME, f"scan_en went {' '.join(value for _, value in scan_en)}")
+    falls = [time for time, value in scan_en if value == "0" and time > first_edge]
+    rises = [time for time, value in scan_en if value == "1" and time > first_edge]
     if len(falls) != args.captures or len(rises) != args.captures:
         return report_failure(NAME, f"{len(falls)} falls and {len(rises)} rises of scan_en for {args.captures} captures")
 
@@ -165,22 +192,35 @@ def main():
     periods = {"core": args.core_period, "link": args.link_period}
     shift_pulses = 0
 
-    # The bench holds test_mode high from time 0, so the OCC flops start unknown, and the functional clocks
-    # run at once. Until test_mode and scan_en reach a mux select through their routed buffers, the first
-    # functional edges carry the unknown gate latch to the root. The first shift is therefore judged from
-    # --settle on, ahead of the first scan_clk edge, and every root and leaf must be low by then.
+    # The OCC flops clear only on functional edges with test_mode low, and test_mode must reach every mux
+    # select and gate before the next clock edge does.
+    clock_edges = {clock: [time for time, _ in events[clock]] for clock in ("core_clk", "link_clk", "apb_clk")}
+    clock_edges["scan_clk"] = [time for time, _ in levels(events["scan_clk"])[1:]]
+    for clock, times in clock_edges.items():
+        near = [time for time in times if abs(time - entry) < args.quiet]
+        if near:
+            problems.append(f"start: test_mode rose at {entry:.3f} ns while {clock} ran (edge at {near[0]:.3f} ns)")
+    if test_mode[0][1] == "1":
+        problems.append(f"start: test_mode high from {entry:.3f} ns, so the OCC flops were never cleared with it low")
+    else:
+        for clock in ("core_clk", "link_clk"):
+            cleared = sum(1 for time in clock_edges[clock] if time < entry)
+            if cleared < args.clear_edges:
+                problems.append(f"start: {cleared} {clock} edges with test_mode low, not {args.clear_edges}")
+
+    # The first shift is judged from its first scan_clk edge on.
+    follow = {}
     for domain in DOMAINS:
         for point in ("root", "leaf"):
-            value = value_at(events[f"{domain}_{point}"], args.settle)
-            if value != "0":
-                problems.append(f"shift 0: {domain} {point} not settled low at {args.settle:.2f} ns ({value})")
-    previous = args.settle
+            seen, _ = pulses(events[f"{domain}_{point}"], first_edge, falls[0], closed=True)
+            follow[f"{domain} {point}"] = seen[0][0] - first_edge if seen else None
+    previous = first_edge
     for capture, (fall, rise) in enumerate(zip(falls, rises)):
-        scan_pulses, _ = pulses(events["scan_clk"], previous, fall)
+        scan_pulses, _ = pulses(events["scan_clk"], previous, fall, closed=capture == 0)
         shift_pulses += len(scan_pulses)
         for domain in DOMAINS:
             for point in ("root", "leaf"):
-                seen, unknown = pulses(events[f"{domain}_{point}"], previous, fall)
+                seen, unknown = pulses(events[f"{domain}_{point}"], previous, fall, closed=capture == 0)
                 if unknown is not None or len(seen) != len(scan_pulses) or \
                         not even([f - r for r, f in seen], args.scan_period / 2, args.width_tolerance):
                     went = "" if unknown is None else f" and went unknown at {unknown:.3f} ns"
@@ -239,6 +279,9 @@ def main():
                                link_start - core_end, link_period, link_width, link_end - fall, apb_rise - fall)))
 
     # TABLE
+    print(f"first scan_clk edge at {first_edge:.3f} ns, followed after "
+          + ", ".join(f"{point} {'none' if delay is None else f'{delay:.4f}'}" for point, delay in follow.items())
+          + " ns")
     columns = (("core from", 10), ("core period", 12), ("core width", 11), ("gap", 7), ("link period", 12),
                ("link width", 11), ("windows end", 12), ("apb pulse", 10))
     print(f"{'capture':>7} {'core edge':>9} " + " ".join(f"{name:>{width}}" for name, width in columns))
@@ -264,7 +307,8 @@ def main():
               f"({seconds:.0f} s)")
         return 1
     latest = max(figures[7] for _, figures in rows)
-    print(f"PASS  {NAME}: {args.captures} captures of 2 core, 2 link and 1 APB pulses, windows apart and ended "
+    print(f"PASS  {NAME}: test mode entered at {entry:.1f} ns with the clocks stopped, {args.captures} captures "
+          f"of 2 core, 2 link and 1 APB pulses, windows apart and ended "
           f"{latest:.2f} ns after scan_en fell, APB pulse {args.apb_wait} cycles after, {shift_pulses} shift pulses "
           f"at every root ({seconds:.0f} s)")
     return 0

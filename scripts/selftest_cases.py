@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -15,7 +16,8 @@ def main():
     args = parser.parse_args()
 
     # Each case's expect file holds "pass", or "fail" or "open" and words that the FAIL or OPEN line must
-    # contain. An OPEN verdict, which leaves only listed misses, exits 0.
+    # contain. An OPEN verdict, which leaves only listed misses, exits 0. The words of a case's arguments
+    # file, where it has one, are added to the end of the command.
     cases = sorted(path.parent for path in Path(args.cases).glob("*/expect"))
     if not cases:
         print(f"FAIL  no cases in {args.cases}")
@@ -26,6 +28,8 @@ def main():
         work = Path(args.work) / case.name
         work.mkdir(parents=True, exist_ok=True)
         command = args.command.replace("{case}", str(case.resolve())).replace("{work}", str(work.resolve()))
+        if (case / "arguments").is_file():
+            command += " " + shlex.join((case / "arguments").read_text().split())
         print(f"== {case.name}: expects {' '.join(wanted)}")
         try:
             result = subprocess.run(["bash", "-c", command], capture_output=True, text=True, timeout=args.timeout)

@@ -85,6 +85,7 @@ module trg(core_clk, link_clk, apb_clk, scan_clk, core_rst_n, link_rst_n, apb_rs
   wire _0049_;
   wire _0075_;
   wire _0076_;
+  wire _0077_;
   NAND2xp5_ASAP7_75t_SL \u_test_ctl.u_apb_mux.u_out  (
     .Y(_0021_),
     .A(_0019_),
@@ -137,7 +138,7 @@ module trg(core_clk, link_clk, apb_clk, scan_clk, core_rst_n, link_rst_n, apb_rs
   NAND2xp5_ASAP7_75t_SL \u_test_ctl.u_occ_core.u_mux.u_leg1  (
     .Y(_0047_),
     .A(scan_clk),
-    .B(_0022_)
+    .B(_0076_)
   );
   NAND2xp5_ASAP7_75t_SL \u_test_ctl.u_occ_core.u_mux.u_leg0  (
     .Y(_0046_),
@@ -148,9 +149,13 @@ module trg(core_clk, link_clk, apb_clk, scan_clk, core_rst_n, link_rst_n, apb_rs
     .Y(_0045_),
     .A(_0076_)
   );
+  INVxp33_ASAP7_75t_L \u_test_ctl.u_occ_core.u_mux.u_hold_clk  (
+    .Y(_0077_),
+    .A(scan_clk)
+  );
   DFFHQNx1_ASAP7_75t_L \u_test_ctl.u_occ_core.u_mux.u_select_hold  (
     .QN(_0075_),
-    .CLK(scan_clk),
+    .CLK(_0077_),
     .D(_0029_)
   );
   AND2x2_ASAP7_75t_L \u_test_ctl.u_occ_core.u_mux.u_select_and  (
