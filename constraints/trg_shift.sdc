@@ -3,6 +3,11 @@ set sdc_mode shift
 # MODE
 # In shift both test pins are high, so scan_clk reaches every scanned register.
 set_case_analysis 1 [get_ports test_mode]
+
+# scan_en stays held rather than timed as data on scan_clk with its 4 ns budget. Freed, it would open the
+# functional D paths to scan_clk, make the OCC clock-mux selects clock-gating checks that a budget from the
+# rising edge fails for hold, and leave OCC A's start synchronizer on the stopped core_clk unconstrained.
+# The layout report bounds the arrivals of scan_en and test_mode instead.
 set_case_analysis 1 [get_ports scan_en]
 
 # The functional clocks are held during shift, so the unscanned OCC flops keep their state.

@@ -280,6 +280,54 @@ held still from one scan_clk period before the rise of test_mode to one
 period after it. scan_en rises while scan_clk is low, and core_clk and
 link_clk start again before the first shift.
 
+Test pin arrivals
+~~~~~~~~~~~~~~~~~
+
+Every sign-off mode holds scan_en and test_mode by case analysis, so no mode
+times their trees. For release 1.3 the layout report measures them from the
+tree stage on, at SS with the shift mode's driving cell and derates, on the
+extracted wires after routing and on the placement estimate before. Each pin
+is launched at 0 ps with the other inputs disabled, and its latest arrival at
+each group of pins is held to a bound from the test sequence above:
+
+- scan_en changes only while scan_clk is low and reaches the pin at most its
+  4 ns budget into the 5 ns low phase. It must therefore reach every scan
+  flop's and clock gate's scan enable within 1 ns, before the next rising
+  edge. The setup time of the scan enable is not subtracted.
+- The select of each OCC's clock mux has the same 1 ns. When scan_en rises
+  for the next shift, the mux must pass scan_clk by its next rising edge, and
+  a select that changes while scan_clk is high cuts a pulse.
+- The fall of scan_en must reach the OCC registers (OCC A's start
+  synchronizer) within 8.7 ns, so that both windows, which end at most
+  11.3 ns later, are over before the APB capture pulse more than 20 ns after
+  the fall.
+- test_mode changes only with the clocks stopped, and the sequence gives no
+  wait before they start. We bound its arrival at every input of the OCCs
+  and the APB mux by one scan_clk period (10 ns), and the tester must wait
+  that long before it starts a clock.
+
+The capture pulses need no bound of their own. OCC A's first pulse comes at
+least three core_clk periods after the fall reaches its synchronizer, later
+than the 1 ns of the scan enables.
+
+Figures of the trial C6 database (final stage, extracted wires):
+
+==========  ===================  ========  =======  ========================================================
+pin         pins                 latest    bound    latest pin
+==========  ===================  ========  =======  ========================================================
+scan_en     16,497 scan flops    2085 ps   1000 ps  ``u_retry.group_beat[12][0]$_DFFE_PP_/SE``
+            and 299 clock gates
+scan_en     OCC A select         641 ps    1000 ps  ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
+scan_en     OCC B select         728 ps    1000 ps  ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
+scan_en     OCC registers        349 ps    8.7 ns   ``u_test_ctl.u_occ_core.u_start_sync.meta$_SDFF_PP0_/D``
+test_mode   OCC A                264 ps    10 ns    ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
+test_mode   OCC B                349 ps    10 ns    ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
+test_mode   APB mux              195 ps    10 ns    ``u_test_ctl.u_apb_mux.u_leg1/B``
+==========  ===================  ========  =======  ========================================================
+
+The scan-enable tree misses its bound by 1.1 ns on that database. Its latest
+path runs through 23 buffers, 9 of them HB1 delay cells.
+
 Figures for the chip
 --------------------
 

@@ -15,7 +15,7 @@ set slvt_limit 32.0                   ;# percent of instances
 
 # RELEASE TARGETS
 # Judged only when REPORT_TARGETS is 1.2 or 1.3, so earlier releases keep their verdicts. Release 1.3
-# judges release 1.2's targets and its lockup latches.
+# judges release 1.2's targets, its lockup latches and the arrivals of scan_en and test_mode.
 set targets [expr {[info exists ::env(REPORT_TARGETS)] ? $::env(REPORT_TARGETS) : ""}]
 if {$targets ni {"" 1.2 1.3}} {
   puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2 or 1.3"
@@ -29,6 +29,11 @@ set spare_share_low 0.8               ;# percent of the other standard cells
 set spare_share_high 2.0
 set spare_reach 30.0                  ;# um from a register's centre to the nearest group's centre
 set lockup_reach 20.0                 ;# um from a lockup latch's centre to its clock driver's, x plus y
+
+# Bounds of the test protocol, in ps from the pin (Maturin-TRG integration notes, Test)
+set scan_enable_bound 1000.0          ;# scan_en to every scan enable and OCC clock-mux select
+set occ_start_bound 8700.0            ;# scan_en to an OCC register
+set test_mode_bound 10000.0           ;# test_mode to every input of the OCCs and the APB mux
 
 # Ten thousand inverters make no small test case, so a case can lower the limit.
 if {[info exists ::env(REPORT_INVERTER_LIMIT)]} {
@@ -67,6 +72,19 @@ proc judge {name ok figure} {
     lappend ::failures "$name $figure"
   }
   return [expr {$ok ? "PASS" : "FAIL"}]
+}
+
+# A run of this script for one mode's clocks or one test pin hands its verdicts to the report that
+# started it.
+proc hand_back {} {
+  puts "checks [llength $::checks]"
+  foreach failure $::failures {
+    puts "failure $failure"
+  }
+  foreach miss $::missed {
+    puts "miss $miss"
+  }
+  exit 0
 }
 
 # A tool error anywhere below is a failure with its message, never a silent stop.
@@ -179,11 +197,168 @@ if {[catch {
           $earliest $latest $skew $verdict]
       }
     }
-    puts "checks [llength $checks]"
-    foreach failure $failures {
-      puts "failure $failure"
+    hand_back
+  }
+
+  # ONE TEST PIN'S ARRIVALS
+  # Run by the report itself for scan_en and for test_mode. The mode's constraints give the derates and the
+  # pin's driving cell. Both test pins are freed from case analysis, the clocks are dropped and every other
+  # input is disabled, so that each arrival is the latest of this pin alone, launched at 0 ps.
+  if {[info exists ::env(REPORT_CONTROL_PIN)]} {
+    set port $::env(REPORT_CONTROL_PIN)
+    read_sdc [lindex $::env(REPORT_SDCS) 1]
+    if {[info exists ::env(REPORT_SPEF)]} {
+      read_spef $::env(REPORT_SPEF)
+    } else {
+      estimate_parasitics -placement
     }
-    exit 0
+    if {[$block findBTerm $port] eq "NULL"} {
+      set verdict [judge_target "$port port" 0 missing]
+      puts [format "  %-9s %-30s %6d %9s %8s %-4s %s" $port - 0 n/a - $verdict "no such pin in the design"]
+      hand_back
+    }
+    foreach test_pin {scan_en test_mode} {
+      if {[$block findBTerm $test_pin] ne "NULL"} {
+        unset_case_analysis [get_ports $test_pin]
+      }
+    }
+    if {[llength [all_clocks]]} {
+      delete_clock [all_clocks]
+    }
+    foreach input [all_inputs] {
+      if {[get_full_name $input] ne $port} {
+        set_disable_timing $input
+      }
+    }
+    create_clock -name ${port}_launch -period 10000
+    set_input_delay 0 -clock ${port}_launch [get_ports $port]
+
+    # Latest arrival over both edges, empty where the pin does not reach
+    proc latest {pin} {
+      set times {}
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set time [get_property $pin $property]
+        if {[string is double -strict $time] && abs($time) < 1e30} {
+          lappend times $time
+        }
+      }
+      return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+    }
+
+    # One group's worst pin against its bound. A group that the pin does not reach fails.
+    proc show_group {group pins bound {note ""}} {
+      set worst ""
+      set worst_pin ""
+      set reached 0
+      foreach pin $pins {
+        set time [latest $pin]
+        if {$time eq ""} continue
+        incr reached
+        if {$worst eq "" || $time > $worst} {
+          set worst $time
+          set worst_pin [get_full_name $pin]
+        }
+      }
+      set name "$::port at $group"
+      if {$worst eq ""} {
+        set verdict [judge_target $name 0 "not reached[expr {$note eq "" ? "" : " ($note)"}]"]
+        puts [format "  %-9s %-30s %6d %9s %8.0f %-4s %s" $::port $group 0 n/a $bound $verdict \
+          [expr {$note eq "" ? "not reached" : $note}]]
+        return
+      }
+      set ok [expr {$worst <= $bound}]
+      set verdict [judge_target $name $ok [format "%.0f ps at %s (bound %.0f ps)" $worst $worst_pin $bound]]
+      puts [format "  %-9s %-30s %6d %9.1f %8.0f %-4s %s" $::port $group $reached $worst $bound $verdict \
+        [expr {$note eq "" ? $worst_pin : "$worst_pin ($note)"}]]
+    }
+
+    # Clock roots: each OCC and the APB mux, with the input pins that come from outside it
+    set roots [dict create]
+    foreach cell [get_cells -quiet {*u_occ_* *u_apb_mux*}] {
+      if {![regexp {^(.*?u_(?:occ_[A-Za-z0-9]+|apb_mux))[./]} [get_full_name $cell] -> root]} continue
+      dict lappend roots $root
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set outside [llength [get_ports -quiet -of_objects $net]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          set source [get_full_name [get_property $driver instance]]
+          if {[string first "$root." $source] != 0 && [string first "$root/" $source] != 0} {
+            incr outside
+          }
+        }
+        if {$outside} {
+          set register [regexp {^(DFF|SDF|ASYNC_DFF|DLL|DHL|ICG)} [get_property $cell ref_name]]
+          dict lappend roots $root [list $pin $register]
+        }
+      }
+    }
+    set occs [lsearch -all -inline -regexp [dict keys $roots] {u_occ_}]
+
+    if {$port eq "scan_en"} {
+      # Scan enables of the scan flops and clock gates. Spare flops have theirs tied low.
+      set enables {}
+      set flops 0
+      set gates 0
+      set unreached {}
+      foreach pin [get_pins -quiet */SE] {
+        set cell [get_property $pin instance]
+        set master [get_property $cell ref_name]
+        if {[regexp {^spare_g\d+_} [get_full_name $cell]]} continue
+        if {[string match SDF* $master]} {
+          incr flops
+          if {[latest $pin] eq ""} {
+            lappend unreached [get_full_name $pin]
+            continue
+          }
+        } elseif {![string match ICG* $master] || [latest $pin] eq ""} {
+          continue
+        } else {
+          incr gates
+        }
+        lappend enables $pin
+      }
+      if {$flops == 0} {
+        show_group "scan enables" {} $scan_enable_bound "no scan flop"
+      } else {
+        show_group "scan enables" $enables $scan_enable_bound "scan flops $flops, clock gates $gates"
+      }
+      if {[llength $unreached]} {
+        set verdict [judge_target "scan_en at scan flops" 0 \
+          "[llength $unreached] of $flops not reached, the first [lindex $unreached 0]"]
+        puts [format "  %-9s %-30s %6d %9s %8s %-4s %s" scan_en "scan flops not reached" [llength $unreached] n/a - \
+          $verdict [lindex $unreached 0]]
+      }
+
+      # The OCC's clock-mux select, and its registers that take scan_en
+      if {[llength $occs] == 0} {
+        show_group "OCC select" {} $scan_enable_bound "no OCC"
+      }
+      set registers {}
+      foreach root $occs {
+        set selects {}
+        foreach entry [dict get $roots $root] {
+          lassign $entry pin register
+          if {$register} {
+            lappend registers $pin
+          } else {
+            lappend selects $pin
+          }
+        }
+        show_group "$root select" $selects $scan_enable_bound
+      }
+      if {[llength $occs]} {
+        show_group "OCC registers" $registers $occ_start_bound
+      }
+    } else {
+      if {[llength $occs] == 0} {
+        show_group OCC {} $test_mode_bound "no OCC"
+      }
+      dict for {root entries} $roots {
+        show_group $root [lmap entry $entries {lindex $entry 0}] $test_mode_bound
+      }
+    }
+    hand_back
   }
 
   # INSTANCES BY CLASS
@@ -528,55 +703,94 @@ if {[catch {
     }
   }
 
+  # ROUTED PARASITICS
+  # Extracted once here and read by each run below.
+  if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $::env(REPORT_RCX)
+    close [file tempfile spef /tmp/layout_report.spef]
+    write_spef $spef
+    set ::env(REPORT_SPEF) $spef
+  }
+  set threads [expr {[info exists ::env(REPORT_THREADS)] ? $::env(REPORT_THREADS) : 1}]
+  set sdc_pairs $::env(REPORT_SDCS)
+
+  # Runs this script with the given environment and takes over its table lines and verdicts. A run that
+  # hands back no verdict fails with its last words.
+  proc measure {label settings} {
+    set saved [array get ::env]
+    foreach {name value} $settings {
+      set ::env($name) $value
+    }
+    catch {exec [info nameofexecutable] -exit -no_splash -threads $::threads [file normalize [info script]] 2>@1} output
+    foreach {name value} $settings {
+      unset ::env($name)
+    }
+    array set ::env $saved
+    set measured 0
+    set reason ""
+    foreach line [split $output "\n"] {
+      if {[regexp {^  \S} $line]} {
+        puts $line
+      } elseif {[regexp {^checks (\d+)$} $line -> number]} {
+        set measured 1
+        for {set index 0} {$index < $number} {incr index} {
+          lappend ::checks $label
+        }
+      } elseif {[regexp {^failure (.*)$} $line -> failure]} {
+        lappend ::failures $failure
+      } elseif {[regexp {^miss (.*)$} $line -> miss]} {
+        lappend ::missed $miss
+      } elseif {[regexp {^FAIL\s+layout_report[^:]*: (.*)$} $line -> cause]} {
+        set reason $cause
+      }
+    }
+    if {!$measured} {
+      if {$reason eq ""} {
+        set reason [lindex [lsearch -all -inline -not -regexp [split $output "\n"] {^\s*$}] end]
+      }
+      judge $label 0 "not measured: $reason"
+      puts "  $label not measured: $reason"
+    }
+  }
+
   # CLOCKS BY MODE
   # The timer takes a pin's arrival over every mode that is loaded, which hid one mode's skew behind
   # another's, so each mode is measured by a run of this script that reads that mode alone.
   if {!$tree_built} {
     puts "CLOCKS: not measured before the clock tree is built (stage $stage)"
   } else {
-    if {$stage in {route final}} {
-      extract_parasitics -ext_model_file $::env(REPORT_RCX)
-      close [file tempfile spef /tmp/layout_report.spef]
-      write_spef $spef
-      set ::env(REPORT_SPEF) $spef
-    }
-    set threads [expr {[info exists ::env(REPORT_THREADS)] ? $::env(REPORT_THREADS) : 1}]
-    set sdc_pairs $::env(REPORT_SDCS)
     puts "CLOCKS AT THE SLOW CORNER"
     puts [format "  %-8s %-10s %-36s %6s %8s %8s %6s" mode clock root sinks "min ps" "max ps" skew]
     foreach {mode sdc} $sdc_pairs {
-      set ::env(REPORT_CLOCK_MODE) $mode
-      set ::env(REPORT_SDCS) [list $mode $sdc]
-      catch {exec [info nameofexecutable] -exit -no_splash -threads $threads [file normalize [info script]] 2>@1} output
-      set measured 0
-      set reason ""
-      foreach line [split $output "\n"] {
-        if {[regexp {^  \S} $line]} {
-          puts $line
-        } elseif {[regexp {^checks (\d+)$} $line -> number]} {
-          set measured 1
-          for {set index 0} {$index < $number} {incr index} {
-            lappend checks "$mode clock"
-          }
-        } elseif {[regexp {^failure (.*)$} $line -> failure]} {
-          lappend failures $failure
-        } elseif {[regexp {^FAIL\s+layout_report[^:]*: (.*)$} $line -> cause]} {
-          set reason $cause
-        }
-      }
-      if {!$measured} {
-        if {$reason eq ""} {
-          set reason [lindex [lsearch -all -inline -not -regexp [split $output "\n"] {^\s*$}] end]
-        }
-        judge "$mode clocks" 0 "not measured: $reason"
-        puts "  $mode clocks not measured: $reason"
-      }
-    }
-    if {[info exists spef]} {
-      file delete $spef
+      measure "$mode clocks" [list REPORT_CLOCK_MODE $mode REPORT_SDCS [list $mode $sdc]]
     }
     puts "  (latest arrivals, derates included; limits: insertion at most [format %.0f $insertion_limit] ps,\
       skew at most [format %.0f $skew_limit] ps)"
+  }
+
+  # TEST PINS
+  # Every mode holds scan_en and test_mode by case analysis, so no mode times their trees. Release 1.3
+  # bounds their arrivals at the scan enables and clock roots, in the shift mode's constraints where
+  # there is a shift mode.
+  if {$targets eq "1.3" && !$tree_built} {
+    puts "TEST PINS: judged after the clock tree (stage $stage)"
+  } elseif {$targets eq "1.3"} {
+    set control_sdc [lrange $sdc_pairs 0 1]
+    foreach {mode sdc} $sdc_pairs {
+      if {$mode eq "shift"} {
+        set control_sdc [list $mode $sdc]
+      }
+    }
+    puts "TEST PINS AT THE SLOW CORNER"
+    puts [format "  %-9s %-30s %6s %9s %8s %-4s %s" pin "reaching" pins "max ps" "bound" "" "latest pin"]
+    foreach pin {scan_en test_mode} {
+      measure "$pin arrivals" [list REPORT_CONTROL_PIN $pin REPORT_SDCS $control_sdc]
+    }
+    puts "  (from the pin at 0 ps with the [lindex $control_sdc 0] mode's driving cell and derates, both test pins\
+      free, [expr {[info exists spef] ? "extracted wires" : "wires estimated from placement"}])"
+  }
+  if {[info exists spef]} {
+    file delete $spef
   }
 
   # VERDICT

@@ -70,7 +70,7 @@ TRACKS Y 225 DO 159 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 159 STEP 270 LAYER M2 ;
 TRACKS X 9 DO 1725 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 1195 STEP 36 LAYER M1 ;
-COMPONENTS 508 ;
+COMPONENTS 526 ;
     - spare_g01_tie TIELOx1_ASAP7_75t_L + PLACED ( 7992 3780 ) N ;
     - spare_g01_nand2_1 NAND2xp5_ASAP7_75t_L + PLACED ( 8964 3780 ) N ;
     - spare_g01_flop_core SDFHx1_ASAP7_75t_L + PLACED ( 7992 4050 ) FS ;
@@ -579,8 +579,26 @@ COMPONENTS 508 ;
     - nand_477 NAND2xp5_ASAP7_75t_L + PLACED ( 40608 11070 ) FS ;
     - nand_478 NAND2xp5_ASAP7_75t_L + PLACED ( 40608 11340 ) N ;
     - nand_479 NAND2xp5_ASAP7_75t_L + PLACED ( 40608 11610 ) FS ;
+    - scan_en_buffer BUFx4_ASAP7_75t_L + PLACED ( 29970 4590 ) FS ;
+    - scan_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 29970 5130 ) FS ;
+    - scan_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 31968 5130 ) FS ;
+    - scan_flop_2 SDFHx1_ASAP7_75t_L + PLACED ( 33966 5130 ) FS ;
+    - scan_flop_3 SDFHx1_ASAP7_75t_L + PLACED ( 35964 5130 ) FS ;
+    - clockgate_0 ICGx1_ASAP7_75t_L + PLACED ( 29970 5400 ) N ;
+    - occ_select AND2x2_ASAP7_75t_L + PLACED ( 29970 5670 ) FS ;
+    - test_mode_inverter INVx1_ASAP7_75t_L + PLACED ( 31968 5670 ) FS ;
+    - occ_start NOR2xp33_ASAP7_75t_L + PLACED ( 33966 5670 ) FS ;
+    - u_test_ctl.u_occ_core.u_start_sync.meta DFFHQNx1_ASAP7_75t_L + PLACED ( 29970 6210 ) FS ;
+    - u_test_ctl.u_occ_core.u_mux.u_select_inv INVx1_ASAP7_75t_L + PLACED ( 35964 6210 ) FS ;
+    - u_test_ctl.u_occ_core.u_mux.u_leg0 NAND2xp5_ASAP7_75t_L + PLACED ( 36990 6210 ) FS ;
+    - u_test_ctl.u_occ_core.u_mux.u_leg1 NAND2xp5_ASAP7_75t_L + PLACED ( 37962 6210 ) FS ;
+    - u_test_ctl.u_occ_core.u_mux.u_out NAND2xp5_ASAP7_75t_L + PLACED ( 38988 6210 ) FS ;
+    - u_test_ctl.u_occ_link.u_mux.u_select_inv INVx1_ASAP7_75t_L + PLACED ( 41958 6210 ) FS ;
+    - u_test_ctl.u_occ_link.u_mux.u_leg0 NAND2xp5_ASAP7_75t_L + PLACED ( 42984 6210 ) FS ;
+    - u_test_ctl.u_occ_link.u_mux.u_leg1 NAND2xp5_ASAP7_75t_L + PLACED ( 43956 6210 ) FS ;
+    - u_test_ctl.u_occ_link.u_mux.u_out NAND2xp5_ASAP7_75t_L + PLACED ( 44982 6210 ) FS ;
 END COMPONENTS
-PINS 2 ;
+PINS 5 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -589,8 +607,20 @@ PINS 2 ;
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + PLACED ( 42 3228 ) N ;
+    - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 7000 ) N ;
+    - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 7500 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + PLACED ( 42 8000 ) N ;
 END PINS
-NETS 10 ;
+NETS 25 ;
     - spare_g01_low ( spare_g01_tie L ) ( spare_g01_nand2_1 A ) ( spare_g01_nand2_1 B ) ( spare_g01_flop_core D ) ( spare_g01_flop_core SI ) ( spare_g01_flop_core SE ) ( spare_g01_flop_link D ) ( spare_g01_flop_link SI ) ( spare_g01_flop_link SE ) + USE SIGNAL ;
     - core_clk ( PIN core_clk ) ( spare_g01_flop_core CLK ) ( spare_g02_flop_core CLK ) ( reg_core_0 CLK ) ( reg_core_1 CLK ) ( reg_core_2 CLK ) ( reg_core_3 CLK ) ( mem_0 rclk ) ( clkbuf_mem_0 A ) + USE SIGNAL ;
     - link_clk ( PIN link_clk ) ( spare_g01_flop_link CLK ) ( spare_g02_flop_link CLK ) ( reg_link_0 CLK ) ( reg_link_1 CLK ) ( reg_link_2 CLK ) ( reg_link_3 CLK ) + USE SIGNAL ;
@@ -601,5 +631,20 @@ NETS 10 ;
     - clknet_mem_3 ( clkbuf_mem_3 Y ) ( clkbuf_mem_4 A ) + USE SIGNAL ;
     - clknet_mem_4 ( clkbuf_mem_4 Y ) ( clkbuf_mem_5 A ) + USE SIGNAL ;
     - clknet_mem_5 ( clkbuf_mem_5 Y ) ( mem_0 wclk ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( scan_en_buffer A ) + USE SIGNAL ;
+    - scan_en_tree ( scan_en_buffer Y ) ( scan_flop_0 SE ) ( scan_flop_1 SE ) ( scan_flop_2 SE ) ( scan_flop_3 SE ) ( clockgate_0 SE ) ( occ_select A ) ( occ_start A ) + USE SIGNAL ;
+    - scan_clk ( PIN scan_clk ) ( scan_flop_0 CLK ) ( scan_flop_1 CLK ) ( scan_flop_2 CLK ) ( scan_flop_3 CLK ) ( clockgate_0 CLK ) ( u_test_ctl.u_occ_core.u_start_sync.meta CLK ) ( u_test_ctl.u_occ_core.u_mux.u_leg0 A ) ( u_test_ctl.u_occ_core.u_mux.u_leg1 A ) ( u_test_ctl.u_occ_link.u_mux.u_leg0 A ) ( u_test_ctl.u_occ_link.u_mux.u_leg1 A ) + USE SIGNAL ;
+    - test_mode ( PIN test_mode ) ( occ_select B ) ( test_mode_inverter A ) + USE SIGNAL ;
+    - occ_select_net ( occ_select Y ) ( u_test_ctl.u_occ_core.u_mux.u_select_inv A ) ( u_test_ctl.u_occ_core.u_mux.u_leg1 B ) ( u_test_ctl.u_occ_link.u_mux.u_select_inv A ) ( u_test_ctl.u_occ_link.u_mux.u_leg1 B ) + USE SIGNAL ;
+    - test_mode_n ( test_mode_inverter Y ) ( occ_start B ) + USE SIGNAL ;
+    - occ_start_net ( occ_start Y ) ( u_test_ctl.u_occ_core.u_start_sync.meta D ) + USE SIGNAL ;
+    - core_select_n ( u_test_ctl.u_occ_core.u_mux.u_select_inv Y ) ( u_test_ctl.u_occ_core.u_mux.u_leg0 B ) + USE SIGNAL ;
+    - core_leg0_n ( u_test_ctl.u_occ_core.u_mux.u_leg0 Y ) ( u_test_ctl.u_occ_core.u_mux.u_out A ) + USE SIGNAL ;
+    - core_leg1_n ( u_test_ctl.u_occ_core.u_mux.u_leg1 Y ) ( u_test_ctl.u_occ_core.u_mux.u_out B ) + USE SIGNAL ;
+    - core_clk_root ( u_test_ctl.u_occ_core.u_mux.u_out Y ) + USE SIGNAL ;
+    - link_select_n ( u_test_ctl.u_occ_link.u_mux.u_select_inv Y ) ( u_test_ctl.u_occ_link.u_mux.u_leg0 B ) + USE SIGNAL ;
+    - link_leg0_n ( u_test_ctl.u_occ_link.u_mux.u_leg0 Y ) ( u_test_ctl.u_occ_link.u_mux.u_out A ) + USE SIGNAL ;
+    - link_leg1_n ( u_test_ctl.u_occ_link.u_mux.u_leg1 Y ) ( u_test_ctl.u_occ_link.u_mux.u_out B ) + USE SIGNAL ;
+    - link_clk_root ( u_test_ctl.u_occ_link.u_mux.u_out Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
