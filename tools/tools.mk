@@ -14,6 +14,11 @@ PNR_EFFORT ?= high
 HOLD_REPAIR_OPTIONS ?= -hold_missed_only
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr SKIP_REPORT_METRICS=1 PNR_EFFORT=$(PNR_EFFORT) \
   HOLD_REPAIR_OPTIONS=$(HOLD_REPAIR_OPTIONS)
+# Where a release sets AREA_RECOVERY, laypnr's timing-driven placement and setup repairs give the slack
+# beyond their target to area (set_opt_config -spend_slack, kept in the database from global placement on).
+ifneq ($(AREA_RECOVERY),)
+ORFS_TOOL_VARS += PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/area_recovery.tcl
+endif
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 
 # EQUIVALENCE

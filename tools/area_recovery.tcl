@@ -1,0 +1,1 @@
+set_opt_config -spend_slack 1
