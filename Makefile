@@ -67,7 +67,8 @@ $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
 	  flow/config.mk $(FLOW_FILES) $(SDC_FILES),$(OUTLINE) $(DONT_USE) $(FLOORPLAN_OPTIONS))
 
 $(BUILD)/stamps/place: $(RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk $(FLOW_FILES) $(SDC_FILES),$(DONT_USE))
+	$(call stamp,$< flow/clock_root.tcl flow/clock_cells.tcl flow/scan_stitch.tcl flow/config.mk $(FLOW_FILES) $(SDC_FILES) \
+	  $(if $(AREA_RECOVERY),tools/area_recovery.tcl),$(DONT_USE))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
@@ -415,6 +416,12 @@ release-1.3:
 	    || status=1; \
 	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg13/views/trg.lef || status=1; \
 	  exit $$status
+
+# Standard-cell area by class in the final DEF, counted as the sign-off counts cell area: taps, fill and
+# macros left out.
+.PHONY: area-classes
+area-classes: $(BUILD)/final.def
+	python3 flow/area_classes.py --def $(RELEASE)=$< --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
 
 # The spare groups in red over the final layout (runs/r12_spares.png is release 1.2's).
 .PHONY: spare-picture

@@ -27,6 +27,16 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 source constraints/trg_common.sdc
 
+# SCAN ENABLE
+# Every mode holds scan_en by case analysis, so no mode times its tree. The tester changes scan_en in
+# the low phase of scan_clk, valid 4 ns after the falling edge, so it must settle at every register
+# within the last 1 ns of that phase (doc/integration.rst, Test pin arrivals). Where the layout's
+# settings give SCAN_ENABLE_MAX_DELAY in ps, the tree to the registers is built to it, with room left
+# for the routed wires, and the layout report judges the routed tree against the 1 ns.
+if {[info exists ::env(SCAN_ENABLE_MAX_DELAY)]} {
+  set_max_delay $::env(SCAN_ENABLE_MAX_DELAY) -ignore_clock_latency -from [get_ports scan_en] -to [all_registers]
+}
+
 # In these constraints for the layout, scan_clk stands for shift, in which no functional clock runs.
 # The sign-off modes time the pairs that run together.
 set_false_path -from [get_clocks scan_clk] -to [get_clocks {core_clk link_clk apb_clk}]

@@ -213,14 +213,15 @@ foreach {pin net leaf} $::macro_clock_taps {
   set target [leaf_arrival $leaf]
   if {$target eq ""} continue
   set buffer [$block findInst [string map {clknet clkbuf} $net]]
-  if {[clock_arrival $pin] > $target + 10} {
+  # A gated memory's buffer drives its gate's clock pin alone, so it keeps its size.
+  set gated [dict exists $::macro_clock_gates $pin]
+  if {!$gated && [clock_arrival $pin] > $target + 10} {
     $buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
     estimate_parasitics -placement
   }
   set floor [expr {[dict get $domain_latest [clock_root [[$leaf findITerm Y] getNet]]] - $skew_room}]
 
   # A memory behind its own gate also climbs while it is clocked later than its leaf.
-  set gated [dict exists $::macro_clock_gates $pin]
   set climbed 0
   while {1} {
     lassign [input_slacks $pin] setup hold

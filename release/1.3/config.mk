@@ -19,3 +19,14 @@ export LOCKUP_AT_LEAF = 1
 # The memory gates leave the power goal far behind, so setup slack is no longer given to power after
 # the tree.
 unexport RECOVER_POWER_PERCENT
+
+# MEMORY CLOCKS
+# A gated memory is clocked up to 60 ps ahead of the latest register of its domain when the tree is
+# built, in place of release 1.2's 35, so that more of the memories' write inputs meet their 50 ps
+# of hold without delay cells. The routed skew, memory clock pins counted, stays within 80 ps.
+export MACRO_SKEW_ROOM = 60
+
+# SCAN ENABLE
+# The layout builds the scan-enable tree to 800 ps at SS, within the 1 ns that the test sequence
+# leaves it (constraints/trg_flow.sdc).
+export SCAN_ENABLE_MAX_DELAY = 800

@@ -34,6 +34,8 @@ $(BUILD)/stamps/synth: $(RELEASE_SOURCES)/applied
 # stage ended 2.3 ps short and routing met setup.
 SYNTH_SETTINGS = SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_SL SYNTH_CLOCK_GATE_BITS=8 SYNTH_EFFORT=high
 FLOORPLAN_OPTIONS = --stack-gap 8.0
+# Timing-driven placement and the setup repairs give the slack beyond their target to smaller cells.
+AREA_RECOVERY = 1
 EQ_HINTS = hints
 SIGNOFF_SPEF_DIR = build/signoff/trg13/parasitics
 REPORT_TARGETS = 1.3
