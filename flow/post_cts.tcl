@@ -209,6 +209,39 @@ dict for {leaf root} $leaf_root {
   }
 }
 
+# Where the release gives MACRO_INSERTION_LIMIT in ps, a step up the tree that makes the latest register
+# of the memory's domain later than that, or than it was, is taken back: the memory's buffer then hangs
+# on a net high in the tree, and its wire slows every register below that net.
+set keep_insertion [info exists ::env(MACRO_INSERTION_LIMIT)]
+set buffer_at_tap [expr {[info exists ::env(MACRO_BUFFER_AT_TAP)] && $::env(MACRO_BUFFER_AT_TAP)}]
+set ::leaf_pins {}
+if {$keep_insertion} {
+  dict for {name root} $leaf_root {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        dict lappend ::leaf_pins $root "[[$iterm getInst] getName]/CLK"
+        break
+      }
+    }
+  }
+}
+
+proc domain_arrival {root} {
+  set latest 0.0
+  foreach pin [dict get $::leaf_pins $root] {
+    set arrival [clock_arrival $pin]
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set insertion {}
+dict for {root pins} $::leaf_pins {
+  dict set insertion $root [expr {max($::env(MACRO_INSERTION_LIMIT), [domain_arrival $root] + 1.0)}]
+}
+
 foreach {pin net leaf} $::macro_clock_taps {
   set target [leaf_arrival $leaf]
   if {$target eq ""} continue
@@ -235,12 +268,26 @@ foreach {pin net leaf} $::macro_clock_taps {
       }
     }
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+    lassign [$buffer getLocation] old_x old_y
+    set old_master [$buffer getMaster]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    # Where the release asks (MACRO_BUFFER_AT_TAP), the memory's buffer moves beside the tree buffer whose
+    # input it now shares, and drives the long wire itself, so that the net high in the tree gains one
+    # pin and no wire.
+    if {$buffer_at_tap} {
+      lassign [$parent getLocation] tap_x tap_y
+      $buffer setLocation $tap_x $tap_y
+      $buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    }
     estimate_parasitics -placement
-    if {[clock_arrival $pin] < $floor || [lindex [input_slacks $pin] 0] < $setup_guard} {
+    set domain [clock_root [[$leaf findITerm Y] getNet]]
+    if {[clock_arrival $pin] < $floor || [lindex [input_slacks $pin] 0] < $setup_guard
+        || ($keep_insertion && [domain_arrival $domain] > [dict get $insertion $domain])} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $tap
+      $buffer setLocation $old_x $old_y
+      $buffer swapMaster $old_master
       estimate_parasitics -placement
       break
     }

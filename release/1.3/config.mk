@@ -25,6 +25,11 @@ unexport RECOVER_POWER_PERCENT
 # built, in place of release 1.2's 35, so that more of the memories' write inputs meet their 50 ps
 # of hold without delay cells. The routed skew, memory clock pins counted, stays within 80 ps.
 export MACRO_SKEW_ROOM = 60
+# A memory whose buffer climbs the tree takes its buffer along to the tree buffer that it climbs to,
+# and no climb may make a domain's latest register later than 340 ps at the tree stage: in trial C13
+# the memories' wires on nets high in the tree took core_clk's insertion to 351.9 ps there.
+export MACRO_BUFFER_AT_TAP = 1
+export MACRO_INSERTION_LIMIT = 340
 
 # SCAN ENABLE
 # The layout builds the scan-enable tree to 800 ps at SS, within the 1 ns that the test sequence
