@@ -437,14 +437,14 @@ def trace_chains(design, pins, settings, report):
                 continue
             if re.match(r"(BUF|HB)", master(component)):
                 waiting.append((net_of.get((component, "Y")), inverted))
-            elif re.match(r"INV", master(component)):
+            elif re.match(r"(CK)?INV", master(component)):
                 waiting.append((net_of.get((component, "Y")), 1 - inverted))
             elif master(component).startswith("SDF") and pin == "SE":
                 reached += 1
                 if inverted:
                     wide.append(f"{unescape(component)} gets scan_en inverted")
     if reached != len(scan_flops):
-        wide.append(f"scan_en reaches {reached} of {len(scan_flops)} scan enables through buffers")
+        wide.append(f"scan_en reaches {reached} of {len(scan_flops)} scan enables through buffers and inverters")
     report.check("scan/enable_tree", wide, f"{reached} scan enables, at most {SCAN_ENABLE_FANOUT} pins a net")
 
 
