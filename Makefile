@@ -301,14 +301,14 @@ occ-capture-timed: $(TIMED_NETLIST) $(SDF_DIR)/trg_$(OCC_CORNER).sdf
 	python3 scripts/timed_models.py --verilog-dir $(PLATFORM_DIR)/verilog/stdcell --models $(NETSIM_MEMORIES) \
 	  --lef $(NETSIM_CELL_LEFS) --netlist $< --out $(TIMED_DIR)/cells.v
 	python3 scripts/occ_capture.py --netlist $< --models $(TIMED_DIR)/cells.v $(NETSIM_MEMORIES) \
-	  --bench tb/netlist/occ_capture_tb.sv --work $(TIMED_DIR) --timeout $(NETSIM_TIMEOUT) \
+	  --bench tb/netlist/occ_entry_tb.sv --work $(TIMED_DIR) --timeout $(NETSIM_TIMEOUT) \
 	  --simulate '$(call netsim_simulate_sdf,$(SDF_DELAY_$(OCC_CORNER)),$(SDF_DIR)/trg_$(OCC_CORNER).sdf)' \
 	  $(OCC_TIMED_LIMITS)
 
 # The bad inputs of the capture script must still fail under these looser limits.
 occ-capture-timed-selftest:
 	$(call SELFTEST,occ_capture) "$(CASE_MODELS) && python3 scripts/occ_capture.py --netlist {case}/trg.v \
-	  --models {work}/cells.v --bench tb/netlist/occ_capture_tb.sv --work {work} --simulate '$(NETSIM_SIMULATE)' \
+	  --models {work}/cells.v --bench tb/netlist/occ_entry_tb.sv --work {work} --simulate '$(NETSIM_SIMULATE)' \
 	  $(OCC_TIMED_LIMITS)"
 
 # VIEW CHECKS
