@@ -37,7 +37,7 @@ occ-capture: $(NETSIM_NETLIST)
 	@mkdir -p $(NETSIM_DIR)/occ
 	$(KIT_MODELS) --netlist $< --out $(NETSIM_DIR)/occ/cells.v
 	python3 scripts/occ_capture.py --netlist $< --models $(NETSIM_DIR)/occ/cells.v $(NETSIM_MEMORIES) \
-	  --bench tb/netlist/occ_capture_tb.sv --work $(NETSIM_DIR)/occ --simulate '$(NETSIM_SIMULATE)' \
+	  --bench tb/netlist/occ_entry_tb.sv --work $(NETSIM_DIR)/occ --simulate '$(NETSIM_SIMULATE)' \
 	  --timeout $(NETSIM_TIMEOUT)
 
 scan-flush: $(SCAN_DB) $(SCAN_CHAIN_LIST)
@@ -150,7 +150,7 @@ netsim-selftest:
 	$(call SELFTEST,reset_xcheck) "$(CASE_MODELS) && python3 scripts/reset_xcheck.py --netlist {case}/trg.v \
 	  --models {work}/cells.v --bench tb/netlist/reset_xcheck_tb.sv --work {work} --simulate '$(NETSIM_SIMULATE)'"
 	$(call SELFTEST,occ_capture) "$(CASE_MODELS) && python3 scripts/occ_capture.py --netlist {case}/trg.v \
-	  --models {work}/cells.v --bench tb/netlist/occ_capture_tb.sv --work {work} --simulate '$(NETSIM_SIMULATE)'"
+	  --models {work}/cells.v --bench tb/netlist/occ_entry_tb.sv --work {work} --simulate '$(NETSIM_SIMULATE)'"
 	$(call SELFTEST,scan_flush) "$(CASE_MODELS) && python3 scripts/scan_flush.py --netlist {case}/trg.v \
 	  --chain-list {case}/scan_chains.txt --models {work}/cells.v --bench tb/netlist/scan_flush_tb.sv --work {work} \
 	  --simulate '$(NETSIM_SIMULATE)'"
