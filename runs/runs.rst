@@ -44,6 +44,16 @@ C6   0f61ea3  GDS, release 1.3   2.0 (flow)    0             9.9 (flow)   96    
 R15  0f61ea3  C6, record         9.0           0             3.7          96        0      15,436         n/a
 C7   trial    GDS, release 1.3   0.9 (flow)    0             9.8 (flow)   96        n/a    15,436         n/a
 R16  017b38b  clean, release     9.0           0             3.7          96        0      15,436         n/a
+C8   trial    GDS, release 1.3   2.4 (flow)    0             10.0 (flow)  119       n/a    15,455         102,724 (16,521)
+C9   trial    GDS, release 1.3   3.3 (flow)    0             9.8 (flow)   98        n/a    15,427         100,951 (16,521)
+C10  trial    GDS, release 1.3   0.1 (flow)    0             9.6 (flow)   135       n/a    15,360         101,081 (16,521)
+C11  trial    GDS, release 1.3   2.9 (flow)    0             10.0 (flow)  95        n/a    15,320         99,966 (16,521)
+C12  trial    GDS, release 1.3   1.8 (flow)    0             9.9 (flow)   105       n/a    15,375         100,778 (16,521)
+C13  55469b1  GDS, release 1.3   2.5 (flow)    0             10.1 (flow)  54        n/a    15,380         100,443 (16,521)
+C14  trial    GDS, release 1.3   1.6 (flow)    0             10.1 (flow)  126       n/a    15,381         100,440 (16,521)
+C15  trial    GDS, release 1.3   1.5 (flow)    0             10.0 (flow)  101       n/a    15,417         100,850 (16,521)
+C16  trial    GDS, release 1.3   2.0 (flow)    0             10.0 (flow)  125       n/a    15,404         100,852 (16,521)
+C17  6981c9c  GDS, release 1.3   0.9 (flow)    0             10.0 (flow)  95        n/a    15,385         100,491 (16,521)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -90,3 +100,8 @@ R16  017b38b  clean, release     9.0           0             3.7          96    
   ``--record`` of the checks that give the main figures, on C6's database;
   its rows in ``signoff.csv`` were committed in 017b38b, the commit that R16
   started from. C7 tried the power recovery again for area.
+- C8 to C17 are the area attempts of release 1.3 (``r13_layout.rst``, Area
+  attempts), slack and counts as for B0 to B16, from C6's synthesis but C8.
+  The commits named are those whose settings rebuild the run; C13's and
+  C17's DEFs were rebuilt from them (8337aed6... and f1fdf9ea...). C8's RTL
+  patch is in the history at 2132fb7.
