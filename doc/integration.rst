@@ -310,23 +310,23 @@ The capture pulses need no bound of their own. OCC A's first pulse comes at
 least three core_clk periods after the fall reaches its synchronizer, later
 than the 1 ns of the scan enables.
 
-Figures of the trial C6 database (final stage, extracted wires):
+The layout builds the scan-enable tree to 800 ps at SS in its own
+constraints, which leaves 200 ps for the routed wires. Figures of release
+1.3's database (run R17, final stage, extracted wires), against trial C6's
+before the tree was bounded:
 
-==========  ===================  ========  =======  ========================================================
-pin         pins                 latest    bound    latest pin
-==========  ===================  ========  =======  ========================================================
-scan_en     16,497 scan flops    2085 ps   1000 ps  ``u_retry.group_beat[12][0]$_DFFE_PP_/SE``
+==========  ===================  ========  ========  =======  ==================================================
+pin         pins                 R17       C6        bound    latest pin in R17
+==========  ===================  ========  ========  =======  ==================================================
+scan_en     16,497 scan flops    508 ps    2085 ps   1000 ps  ``u_framer.out_data_n[47]$_DFF_P_/SE``
             and 299 clock gates
-scan_en     OCC A select         641 ps    1000 ps  ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
-scan_en     OCC B select         728 ps    1000 ps  ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
-scan_en     OCC registers        349 ps    8.7 ns   ``u_test_ctl.u_occ_core.u_start_sync.meta$_SDFF_PP0_/D``
-test_mode   OCC A                264 ps    10 ns    ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
-test_mode   OCC B                349 ps    10 ns    ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
-test_mode   APB mux              195 ps    10 ns    ``u_test_ctl.u_apb_mux.u_leg1/B``
-==========  ===================  ========  =======  ========================================================
-
-The scan-enable tree misses its bound by 1.1 ns on that database. Its latest
-path runs through 23 buffers, 9 of them HB1 delay cells.
+scan_en     OCC A select         448 ps    641 ps    1000 ps  ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
+scan_en     OCC B select         520 ps    728 ps    1000 ps  ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
+scan_en     OCC registers        453 ps    349 ps    8.7 ns   ``u_test_ctl.u_occ_core.u_start_sync.meta$_SDFF_PP0_/D``
+test_mode   OCC A                319 ps    264 ps    10 ns    ``u_test_ctl.u_occ_core.u_mux.u_leg1/B``
+test_mode   OCC B                393 ps    349 ps    10 ns    ``u_test_ctl.u_occ_link.u_mux.u_select_inv/A``
+test_mode   APB mux              235 ps    195 ps    10 ns    ``u_test_ctl.u_apb_mux.u_leg1/B``
+==========  ===================  ========  ========  =======  ==================================================
 
 Figures for the chip
 --------------------

@@ -11,7 +11,7 @@ passes unchanged with the same link fill (98.79%). The outline and all
 1,059 pins are release 1.0's. It is built by ``make release-1.3`` from
 ``release/1.3/`` in ``build/trg13``, and signed off on
 ``signoff/trg13.toml``. Releases 1.0, 1.1 and 1.2 are untouched: at commit
-757644d, from a clean clone with an empty build folder at 8 threads, ``make
+521131e, from a clean clone with an empty build folder at 8 threads, ``make
 final``, ``make eco`` and ``make RELEASE=1.2 final`` gave the DEFs of R10,
 R11 and R14 byte for byte (sha256 b25faaef..., 8f38c69c..., d368c40c...).
 
@@ -28,20 +28,37 @@ What changed (``doc/spec.rst``, Release 1.3 layout):
   counter behind 18 full adders in series (``runs/r13_layout.rst``)
 - no power recovery after the tree
 - the equivalence check of ``tools/`` unit by unit, and CI on release 1.3
+- timing-driven placement and the setup repairs giving their spare slack to
+  smaller cells, the gated memories' own buffers kept small, the memories
+  clocked up to 60 ps ahead of the latest register with each climbing
+  buffer moved to its tap, and no climb past 340 ps of insertion at the tree
+  stage, for the cell-area goal (trials C8 to C17)
+- the scan-enable tree built to 800 ps in the layout's constraints, and the
+  layout report judging scan_en and test_mode against the test sequence
+- the capture simulation entering test mode with the clocks stopped
+  (``tb/netlist/occ_entry_tb.sv``), beside the locked bench, which starts
+  with the clocks running
 
-Run R16 started from a clean clone of commit 017b38b with an empty build
+Run R17 started from a clean clone of commit 4f90d4f with an empty build
 folder and an empty HOME, and ran ``make release-1.3 NUM_CORES=8
-SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 119 minutes. Its DEF equals trial
-C6's (sha256 b48b00e7960c79fb...). It gave SIGNOFF FAIL on
-``signoff/trg13.toml``: 29 checks passed (equiv, rtl, gatesim, slack 63 of
-63, clocks, ir 1.33%, drc, lvs, coverage, mutants, record 16 of 16, rebuilt
-4 of 4 among them), and ``goals`` failed on the standard-cell area, 15,436
-um2 against 15,400, open in ``signoff/pending``. Power is 154.4 mW against
-211 mW. Every own check passed: the scan flush, the four-state reset, the
-capture simulation without delays and with SS and FF delays, the layout
-report at every stage (OPEN at route and final, inverters listed), the view
-checks, power by group and the LEF comparison with release 1.0. Global route
-overflow (96 tracks) is a listed miss. Release 1.3 is not signed off.
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 110 minutes. Its DEF equals
+trial C17's (sha256 f1fdf9ea279d19f9...). It gave SIGNOFF PASS on
+``signoff/trg13.toml`` with 30 checks passed (equiv, rtl, gatesim 24 of 24,
+slack 63 of 63, clocks, ir 1.36%, drc, lvs, coverage, mutants, goals,
+record 16 of 16 and rebuilt 4 of 4 among them). Power is 155.0 mW against
+211 mW, and the standard cells 15,384.9 um2 against 15,400. Every own check
+passed: the scan flush, the four-state reset, the capture simulation
+entering test mode with the clocks stopped, without delays and with SS and
+FF delays, the layout report at every stage (OPEN at route and final,
+inverters listed), the view checks, power by group and the LEF comparison
+with release 1.0. Global route overflow (95 tracks) is a listed miss.
+Release 1.3 is signed off.
+
+Run R16, from commit 017b38b, had failed ``goals`` alone, on 15,436 um2 of
+standard cells. Ten layout trials (C8 to C17) then worked the area at its
+causes (``runs/r13_layout.rst``, Area attempts): synthesis, area recovery in
+placement and repair, and the memories' clocks, where the gates had added
+279 hold buffers.
 
 Release 1.2
 -----------

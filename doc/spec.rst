@@ -1399,14 +1399,31 @@ Clock plan
 - The gate's clock pin is then moved up the tree, one buffer at a time, while
   the memory's inputs miss hold or its pin is clocked more than 10 ps after
   that leaf, as long as the inputs and the gate's enable keep 40 ps of
-  setup. A memory stays at most 35 ps ahead of the latest register of its
-  domain.
+  setup. A memory stays at most 60 ps ahead of the latest register of its
+  domain, where release 1.2 kept 35 ps, so that fewer of the memories'
+  inputs need delay cells for their 50 ps of hold.
+- The buffer moves with each step to the tree buffer whose input it shares,
+  and drives the long wire to its gate itself, as a BUFx12f, so that a net
+  high in the tree gains one pin and no wire. A step that takes the latest
+  register of the domain past 340 ps at the tree stage is taken back.
 - Insertion to a memory pin is the tree to the leaf's parent, the buffer and
   the gate, and must stay within the 350 ps limit. Skew is judged with the
   memory pins counted.
 - A lockup latch is placed beside the leaf buffer that clocks it, not at
   the flop that it feeds. In R14 the restitch after the tree left one latch
   130 um from its leaf, and its clock slew was 78.1 ps at TT.
+
+Scan enable and area
+~~~~~~~~~~~~~~~~~~~~
+
+- scan_en must reach every scan enable and OCC select within 1 ns of its
+  change in the low phase of scan_clk (``doc/integration.rst``, Test pin
+  arrivals). The sign-off modes hold it by case analysis, so the layout's
+  constraints bound it to every register at 800 ps, and the layout report
+  judges the routed tree against 1 ns.
+- Timing-driven placement and the setup repairs give the slack beyond their
+  target to smaller cells, to keep the standard cells within the 15,400 um2
+  goal (``runs/r13_layout.rst``, Area attempts).
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -1460,9 +1477,10 @@ with the run that made it.
   the memories' clock pins being clocked in every cycle), inverters (16,729
   against 10,000) and global route overflow (101 tracks), and one lockup
   latch's clock slew at TT (``runs/r12_layout.rst``). Release 1.3 gates the
-  memory clocks and places the lockup latches at their leaf buffers. Its
-  inverters (16,284) and overflow (96 tracks) stay missed
-  (``runs/r13_layout.rst``).
+  memory clocks and places the lockup latches at their leaf buffers, and is
+  signed off (R17). Its inverters (16,583) and overflow (95 tracks) stay
+  missed, and its cell area (15,384.9 um2) and scan_clk insertion (346.3 ps)
+  lie close to their bounds (``runs/r13_layout.rst``).
 - The RTL changed after the freeze for timing (respacer, ingress, history,
   crossing) and for the four-state bench (stage writer). Each change has its
   reason in its commit.
