@@ -51,8 +51,8 @@ C2   ICGx4, climb while late                 -514.3      -68.1       -49.6      
 C3   no power recovery                       -514.3      -78.4       -42.3       79        361.5        17,450
 C4   synthesis, 4 tries                      -409.6      -68.2       -15.1       61        n/a          n/a
 C5   synthesis at high effort                -475.0      -2.3        +2.0        96        330.9        16,284
-C6   C5 at 8 threads, the release's settings -475.0      -2.3        +2.0        96        330.9        16,284
-C7   C6 with power recovery again           -475.0      -2.3        +0.9        96        n/a          n/a
+C6   C5 at 8 threads, release settings       -475.0      -2.3        +2.0        96        330.9        16,284
+C7   C6 with power recovery again            -475.0      -2.3        +0.9        96        n/a          n/a
 ===  ======================================  ==========  ==========  ==========  ========  ===========  =========
 
 Insertion is the latest core_clk arrival at SS on the routed wires. From C5
@@ -198,14 +198,14 @@ the 40 memory gates, and lost 17.5 um2 of inverters and 11.5 um2 of clock
 tree. ``make hold-classes`` at FF on the routed databases puts the extra hold
 buffers at the memories' inputs:
 
-==========  ===========  ===========  ===========
-class       R14          C6           C17
-==========  ===========  ===========  ===========
-memory      948 (68.7)   1,317 (102.8)  1,171 (93.0)
-ports       349 (21.5)   328 (20.4)   468 (29.6)
-functional  200 (12.0)   135 (8.7)    147 (8.9)
-scan shift  48 (2.9)     44 (2.7)     43 (2.5)
-==========  ===========  ===========  ===========
+==========  ============  =============  ============
+class       R14           C6             C17
+==========  ============  =============  ============
+memory      948 (68.7)    1,317 (102.8)  1,171 (93.0)
+ports       349 (21.5)    328 (20.4)     468 (29.6)
+functional  200 (12.0)    135 (8.7)      147 (8.9)
+scan shift  48 (2.9)      44 (2.7)       43 (2.5)
+==========  ============  =============  ============
 
 A memory needs 50 ps of hold at its inputs, and its clock comes through its
 gate about 20 ps later than through its buffer alone in release 1.2. On C6
