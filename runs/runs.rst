@@ -54,6 +54,8 @@ C14  trial    GDS, release 1.3   1.6 (flow)    0             10.1 (flow)  126   
 C15  trial    GDS, release 1.3   1.5 (flow)    0             10.0 (flow)  101       n/a    15,417         100,850 (16,521)
 C16  trial    GDS, release 1.3   2.0 (flow)    0             10.0 (flow)  125       n/a    15,404         100,852 (16,521)
 C17  6981c9c  GDS, release 1.3   0.9 (flow)    0             10.0 (flow)  95        n/a    15,385         100,491 (16,521)
+R17  4f90d4f  clean, release     8.4           0             4.6          95        0      15,385         100,491 (16,521)
+R18  4f90d4f  R17, record        8.4           0             4.6          95        0      15,385         100,491 (16,521)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -105,3 +107,9 @@ C17  6981c9c  GDS, release 1.3   0.9 (flow)    0             10.0 (flow)  95    
   The commits named are those whose settings rebuild the run; C13's and
   C17's DEFs were rebuilt from them (8337aed6... and f1fdf9ea...). C8's RTL
   patch is in the history at 2132fb7.
+- R17 is release 1.3's release run from a clean checkout (``make
+  release-1.3``, database C17): SIGNOFF PASS with ``--release``
+  (``r13_layout.rst``, Release run R17). R18 ran ``signoff run
+  signoff/trg13.toml --record --only size,placement,routing,power,slack,
+  exceptions,constrained`` on R17's database, which renewed release 1.3's
+  rows in ``signoff.csv``; the bench's row is R15's, for the same bench.
