@@ -28,19 +28,19 @@ trg12,synth_cells,85908
 trg12,timed_endpoints,108987
 trg12,wire_length_um,1.08921e+06
 trg13,bench_link_fill_pct,98.79
-trg13,cell_area_um2,15436.1
+trg13,cell_area_um2,15384.9
 trg13,core_area_um2,48182.9
 trg13,die_area_um2,50137.1
 trg13,excepted_endpoints,13344
 trg13,exceptions,13
-trg13,hold_slack_ns,0.003656
+trg13,hold_slack_ns,0.004608
 trg13,max_delays_ns,0.888
 trg13,period_ns,0.8889
-trg13,power_mw,154.356
-trg13,setup_slack_ns,0.009023
+trg13,power_mw,154.969
+trg13,setup_slack_ns,0.00843
 trg13,synth_cells,85273
 trg13,timed_endpoints,109107
-trg13,wire_length_um,1.09546e+06
+trg13,wire_length_um,1.09367e+06
 trg_eco,bench_link_fill_pct,98.79
 trg_eco,cell_area_um2,15346.7
 trg_eco,core_area_um2,48182.9
