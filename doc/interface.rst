@@ -4,8 +4,10 @@ Maturin-TRG interface
 This is what is seen at the ports and registers of ``trg``. The formats of
 the records, frames and DLLPs are in ``doc/spec.rst``, and the port timing
 budgets for the chip top in ``doc/integration.rst``. It describes release
-1.1. Release 1.0 differs only where a line names release 1.1: it has no
-LINK_ERR[2] and its ID reads 0x54524701 (``doc/release.rst``).
+1.4. Release 1.0 differs only where a line names release 1.1 or 1.4: it
+has no LINK_ERR[2] and no LINK_ERR[3], and its ID reads 0x54524701.
+Releases 1.1 to 1.3 have LINK_ERR[2] but no LINK_ERR[3], and their ID reads
+0x54524702 (``doc/release.rst``).
 
 Ports
 -----
@@ -102,6 +104,30 @@ DLLP is registered at the first link_clk edge and acted on at the second:
 - a DLLP with a bad CRC, or of an unknown type, is dropped and sets its bit
   in LINK_ERR
 
+Replay timer timeout
+--------------------
+
+A replay timeout is a correctable error of the data link layer (PCI Express
+Base Specification, Data Link Layer, Retry Management, and Advanced Error
+Reporting, Correctable Error Status register, Replay Timer Timeout Status).
+From release 1.4 the block reports it in LINK_ERR[3] (REPLAY_TIMER):
+
+- The replay timer expires when it has counted REPLAY_TIMEOUT link cycles
+  with TLPs stored, no replay running or waiting and no Ack or Nak that
+  purges a TLP. In that cycle the retry buffer commits to a replay, and
+  LINK_ERR[3] reads 1 from the next link cycle on. The bit is therefore set
+  before the replay's first beat is on TX and before REPLAY_COUNT counts
+  the replay, which can come later when a new TLP is under way on TX.
+- A replay that a Nak starts does not set the bit. A Nak acted on in the
+  cycle in which the timer expires does not keep it from being set.
+- Once set the bit stays set, also when an Ack purges every stored TLP
+  before the replay's first beat and so no replay runs, until a write of 1
+  to bit 3 of LINK_ERR or a link reset clears it. A write of 0 to bit 3
+  leaves it as it is.
+- LINK_ERR != 0 counts bit 3 like bits 0 to 2, so IRQ_STATUS[1] and, with
+  IRQ_ENABLE[1], ``apb_irq`` follow it as described under APB.
+- REPLAY_COUNT still counts every replay started, by a timeout or a Nak.
+
 APB
 ---
 
@@ -183,8 +209,8 @@ Registers
 =======  ==============  ======  ======  ===========  ===============================
 offset   name            domain  access  reset        fields
 =======  ==============  ======  ======  ===========  ===============================
-0x000    ID              apb     RO      0x54524702   block identifier,
-                                                      release 1.1
+0x000    ID              apb     RO      0x54524703   block identifier,
+                                                      release 1.4
 0x004    CORE_CTRL       core    RW      0x0          [0] ENABLE: accept AXI beats
 0x008    RATIO           core    RW      0x00010000   16.16 time ratio
 0x00C    CORE_ERR        core    RW1C    0x0          [0] FORMAT: a record was skipped
@@ -197,6 +223,7 @@ offset   name            domain  access  reset        fields
 0x050    REPLAY_TIMEOUT  link    RW      0x400        [15:0] link cycles
 0x054    LINK_ERR        link    RW1C    0x0          [0] DLLP_CRC, [1] DLLP_TYPE,
                                                       [2] DL_PROTOCOL (release 1.1)
+                                                      [3] REPLAY_TIMER (release 1.4)
 0x058    SLIP_COUNT      link    RW      0x0          late TLPs, wraps, cleared
                                                       by a write
 0x05C    TLP_COUNT       link    RO      0x0          new TLPs sent, wraps
@@ -312,6 +339,17 @@ says otherwise.
        An Ack or Nak of any other number sets LINK_ERR[2] (release 1.1)
    * - link reset with LINK_ERR[2] set
      - the bit is cleared with the other link registers
+   * - replay timer expiry and a Nak acted on in the same link cycle
+     - one replay, and LINK_ERR[3] is set (release 1.4)
+   * - replay timer expiry in the link cycle of a write of 1 to LINK_ERR[3]
+     - the bit stays set (release 1.4)
+   * - replay timer expiry in the link cycle of a link reset
+     - the reset wins: no replay, and LINK_ERR[3] stays 0 (release 1.4)
+   * - Ack that purges every stored TLP after the timer expired and before
+       the replay's first beat
+     - no replay runs, and LINK_ERR[3] stays set (release 1.4)
+   * - link reset with LINK_ERR[3] set
+     - the bit is cleared with the other link registers (release 1.4)
    * - Nak naming the last purged TLP
      - every unpurged TLP is replayed
    * - Ack during a replay
