@@ -436,3 +436,4 @@ ci:
 model:
 	bash model/murphi/run_models.sh $(BUILD)/model
 include eco/eco.mk
+include release/1.4/eco.mk
