@@ -1,0 +1,124 @@
+Release 1.4: metal-only ECO on release 1.3
+==========================================
+
+Release 1.4 adds LINK_ERR[3] (REPLAY_TIMER) and changes ID to 0x54524703
+(``doc/interface.rst``, Replay timer timeout). The RTL change is
+``release/1.4/replay_timer.patch``, applied to the RTL copy after
+``eco/rtl.patch`` and ``release/1.3/memory_gates.patch``. The layout is release
+1.3's final database (DEF f1fdf9ea...), rewired on its spare cells. No cell is
+added, removed, moved or resized.
+
+We synthesize the patched RTL with release 1.3's settings (85,333 cells, one
+register more than release 1.3's netlist) and plan the ECO from that netlist
+against release 1.3's routed one (``flow/spare_eco_plan.py``, ``make
+eco14-plan``). Random simulation of both netlists, 4,096 patterns and three
+check seeds, finds three registers whose data changes and one new register:
+
+==========================================  ======  ==================================
+register                                    change  planned logic
+==========================================  ======  ==================================
+u_apb_regs.apb_prdata[0] (ID bit 0)         OR      old data | !_059738_
+u_link_regs.error_pending                   OR      old data | (!_018996_ & link_error[3])
+u_link_regs.u_handshake.response_held[3]    OR      old data | (!_042405_ & link_error[3])
+u_link_regs.link_error[3]                   new     covered exactly over 8 routed nets
+==========================================  ======  ==================================
+
+A changed register keeps its old data net where the patch only adds ones,
+and the added term is a product of routed nets. The new register's data
+cone (4 cells of the patched netlist) is followed back to routed nets with
+the same value and sources on every seed, and its function is covered on all
+256 combinations of those 8 nets. ID bit 0 needs one inverter and one OR3, so
+the ID changes in metal as well.
+
+Plan
+----
+
+The plan (run E3, commit of this record) takes 13 spares: 12 gates and one
+link_clk flop. Each gate takes the nearest free spare of its kind to the
+centre of its pins; each group holds one AND3 and one OR3, so the later OR3
+and AND3 go to groups 15, 35 and 37.
+
+=======================  ============  ===============  ========================
+function                 spare         place (um)       from its pins' centre
+=======================  ============  ===============  ========================
+link_error[3] register   g20 flop_link (175.07, 18.36)  leaf clknet_leaf_20 (link)
+ID: inv                  g20 inv_1     (173.50, 20.79)  21.5 um
+ID: or3                  g20 or3_0     (177.23, 19.71)  11.3 um
+pending: nor2            g20 nor2_0    (174.91, 18.90)  12.3 um
+pending: or3             g15 or3_0     (147.26, 19.44)  19.1 um
+read data: nor2          g20 nor2_1    (176.26, 19.17)   8.7 um
+read data: or3           g37 or3_0     (204.17, 5.13)   29.9 um
+clear: nand2             g20 nand2_0   (176.53, 18.09)  13.2 um
+register: inv            g20 inv_0     (177.23, 20.25)   2.9 um
+hold term: and3          g20 and3_0    (175.28, 19.44)   2.3 um
+timeout: and3            g37 and3_0    (202.18, 5.13)   20.8 um
+timeout: and3            g35 and3_0    (203.63, 37.26)   7.5 um
+data: or3                g35 or3_0     (203.96, 37.26)  22.9 um
+=======================  ============  ===============  ========================
+
+28 spare inputs are cut from their tie nets. The OR3s with two terms keep
+their third input tied low. The spare flop's clock pin was already on a leaf
+of the link tree, so no clock wire is added. Its scan enable goes to the net
+of its follower, ``u_framer.span[21]``, 2.8 um away on the same leaf, and it
+enters scan chain 22 ahead of that flop, which grows to 516 flops.
+
+``make eco14-plan-test`` lists every spare as used by an earlier ECO, and the
+plan is refused: "no free link_clk spare flop on a leaf net ... the plan
+needs a cell that is not a spare".
+
+ECO runs
+--------
+
+===  ===================================================================  ========
+run  what changed                                                         result
+===  ===================================================================  ========
+E1   detailed route bounded to M2 to M5                                   stopped
+E2   detailed route on M2 to M7, global route of the changed nets M2-M5   chain list
+E3   chain list names compared without escapes                            routed
+===  ===================================================================  ========
+
+- E1: bounded to the ECO's layers, the detailed router took every wire above
+  M5 for a fault and began to route the whole block again (162,824
+  violations at its second iteration). It was stopped after 30 minutes.
+- E2 routed the 36 changed nets with no violation in under a minute, and
+  stopped at the chain list, whose names it compared with their escapes.
+- E3 (8 threads, 46 s): cells added 0, removed 0, moved or resized 0, 36
+  nets routed again, DEF a7ffb170....
+
+Slack at the changed registers in the router's timing (worst of the corners,
+release 1.3's parasitics before, the ECO's extraction after):
+
+==========================================  ============  ============
+register D                                  setup, ps     hold, ps
+==========================================  ============  ============
+u_apb_regs.apb_prdata[0]                    566.1, 514.7  31.2, 58.4
+u_link_regs.error_pending                   514.5, 434.3  47.4, 79.8
+u_link_regs.u_handshake.response_held[3]    426.1, 313.2  44.8, 92.8
+link_error[3] (spare_g20_flop_link)         -, 108.6      -, 90.5
+whole design                                0.5, 0.5      10.0, 10.0
+==========================================  ============  ============
+
+Masks
+-----
+
+Comparing the DEFs of release 1.3 and E3 net by net, 37 nets differ: the 36
+that the ECO touched and one neighbour (_020086_) that the router moved. Wires
+changed on M1 (35 nets), M2 (35), M3 (31), M4 (29), M5 (20), M6 (13) and M7
+(8). M6 and M7 change because nine of the existing nets that gain a load had
+wires there, which the ECO removes and lays again. The base layers, M8, M9,
+V7 and the vias above stay, so the ECO changes the masks of M1 to M7 and V1
+to V6, 13 of the metal and via masks. A later ECO would keep the wires of a
+net that only gains a load and add a branch, which would free M6 and M7.
+
+Not run or open
+---------------
+
+- The sign-off of release 1.4 has not run in full. Run S1 (``--only
+  frozen,equiv,rtl,lock`` on E3) is below, where it finished.
+- The new register was not yet taken through the scan flush, the reset and
+  capture simulations or the layout report; these are the steps of ``make
+  release-1.4`` after the sign-off.
+- The plan's covers of the changed registers rest on random simulation with
+  three check seeds; only the sign-off's ``equiv`` and ``rtl`` prove them.
+- Remaining spares after the ECO, the old DEF hashes at head and the clean
+  run of ``make release-1.4`` are not done.
