@@ -704,6 +704,16 @@ def main():
         distance = math.dist(spare["place"], gate["target"])
         summary.append(f"gate {gate['output']} = {gate['kind']}({', '.join(gate['inputs'])}) on {gate['spare']} "
                        f"at ({spare['place'][0]:.2f}, {spare['place'][1]:.2f}), {distance:.1f} um from its pins' centre")
+    # SPARES LEFT
+    groups = {spare["group"] for spare in spares.values()}
+    touched = {spares[name]["group"] for name in taken}
+    summary.append(f"groups left whole {len(groups - touched)} of {len(groups)}")
+    register_places = [places[name] for name, master in routed.masters.items()
+                       if base.REGISTER.match(master) and not name.startswith("spare_") and name in places]
+    for master in sorted({spare["master"] for spare in spares.values()}):
+        free = [spare["place"] for name, spare in spares.items() if spare["master"] == master and name not in taken]
+        worst = max(min(math.dist(point, other) for other in free) for point in register_places)
+        summary.append(f"spares left {master} {len(free)}, farthest register {worst:.1f} um from one")
     summary.append(f"tie cuts {len(cuts)}")
     for instance, pin, net in cuts:
         summary.append(f"tie cut {instance}/{pin} from {net}")

@@ -62,6 +62,12 @@ of the link tree, so no clock wire is added. Its scan enable goes to the net
 of its follower, ``u_framer.span[21]``, 2.8 um away on the same leaf, and it
 enters scan chain 22 ahead of that flop, which grows to 516 flops.
 
+After the ECO, 40 of the 44 spare groups are whole. The farthest register
+from a free spare of each kind: 45.1 um for AND3 (41 left), 53.2 um for OR3
+(40 left), 30.3 um for INVx2 (86 left) and 24.5 to 26.9 um for the other
+kinds, spare flops included (87 left), against the 30 um target of the
+spare plan.
+
 ``make eco14-plan-test`` lists every spare as used by an earlier ECO, and the
 plan is refused: "no free link_clk spare flop on a leaf net ... the plan
 needs a cell that is not a spare".
