@@ -113,3 +113,9 @@ R18  4f90d4f  R17, record        8.4           0             4.6          95    
   signoff/trg13.toml --record --only size,placement,routing,power,slack,
   exceptions,constrained`` on R17's database, which renewed release 1.3's
   rows in ``signoff.csv``; the bench's row is R15's, for the same bench.
+- E1 to E3 are release 1.4's metal-only ECO on release 1.3's database
+  (``make eco14``, 8 threads, ``r14_eco.rst``). E1 was stopped, E2 stopped at
+  the chain list, and E3 gave DEF a7ffb170.... S1 ran ``signoff run
+  signoff/trg14.toml --only frozen,equiv,rtl,lock`` on E3: 4 passed, cells
+  added, removed, resized and moved 0, nets rerouted 37. S2 is the layout
+  and timing part of the same configuration on E3 (``r14_eco.rst``).
