@@ -348,3 +348,32 @@ The cases that showed no fault:
 
 Not checked by the review: hold and insertion with the sign-off's own
 extraction, and the capture pulses at a memory in a netlist simulation.
+
+Release 1.4 ECO
+---------------
+
+The metal-only ECO of release 1.4 (``runs/r14_eco.rst``) was worked through
+on release 1.3's routed database while its plan and ECO stage were written.
+The faults found and what became of them:
+
+- The first plan covered the new register's data from random patterns over
+  every routed net. A term of the timeout that is 1 in 4,095 of 4,096
+  patterns was left out, and the check seeds then banned literal after
+  literal until no cover was left. The plan now follows the register's cone
+  back to routed nets with the same value and sources on every seed and
+  covers its function exactly, on all 256 combinations of its 8 inputs.
+- Bounded to M2 to M5, the detailed router took every wire above M5 for a
+  fault and began to route the whole block again (E1). It now has the whole
+  layer range, and the global route of the changed nets stays on M2 to M5.
+- A net that only gains a load loses all its wires and is laid again, so the
+  ECO changes M6 and M7 where those nets had wires (13 and 8 nets), and 13
+  masks in all. Open: keeping such a net's wires and adding a branch.
+- A timeout and a Nak acted on in the same cycle start one replay. The
+  specification sets LINK_ERR[3] then, since the timer did expire
+  (``doc/interface.rst``, Replay timer timeout).
+- An Ack that purges every stored TLP after the timer expired leaves the bit
+  set with no replay run. The specification keeps the bit, for the same
+  reason.
+
+Not checked: the bench's new checks and the mutant tests of release 1.4 on
+the ECO's netlist, and the whole sign-off of release 1.4.
