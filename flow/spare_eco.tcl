@@ -33,6 +33,7 @@ source $::env(ECO_PLAN)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
+note [format "before: worst setup %.1f ps, worst hold %.1f ps" [worst_slack -max] [worst_slack -min]]
 set endpoints [lsort -unique [lmap entry $eco_rewires {
   lassign $entry inst pin net
   if {$pin ne "D"} continue
@@ -187,7 +188,7 @@ close $file
 foreach entry $eco_chain_moves {
   lassign $entry key spare follower
   set inst [$block findInst $spare]
-  set last [chain_end $inst]
+  set last [string map {\\ {}} [chain_end $inst]]
   set found 0
   set chains [lmap chain $chains {
     lassign $chain index flops lockups first chain_last
