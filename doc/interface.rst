@@ -121,8 +121,8 @@ From release 1.4 the block reports it in LINK_ERR[3] (REPLAY_TIMER):
 - A replay that a Nak starts does not set the bit. A Nak acted on in the
   cycle in which the timer expires does not keep it from being set.
 - Once set the bit stays set, also when an Ack purges every stored TLP
-  before the replay's first beat and so no replay runs, until a write of 1
-  to bit 3 of LINK_ERR or a link reset clears it. A write of 0 to bit 3
+  while the replay waits behind a TLP under way and so no replay runs, until
+  a write of 1 to bit 3 of LINK_ERR or a link reset clears it. A write of 0 to bit 3
   leaves it as it is.
 - LINK_ERR != 0 counts bit 3 like bits 0 to 2, so IRQ_STATUS[1] and, with
   IRQ_ENABLE[1], ``apb_irq`` follow it as described under APB.
@@ -345,8 +345,8 @@ says otherwise.
      - the bit stays set (release 1.4)
    * - replay timer expiry in the link cycle of a link reset
      - the reset wins: no replay, and LINK_ERR[3] stays 0 (release 1.4)
-   * - Ack that purges every stored TLP after the timer expired and before
-       the replay's first beat
+   * - Ack that purges every stored TLP after the timer expired, while the
+       replay still waits behind a new TLP under way on TX
      - no replay runs, and LINK_ERR[3] stays set (release 1.4)
    * - link reset with LINK_ERR[3] set
      - the bit is cleared with the other link registers (release 1.4)

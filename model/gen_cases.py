@@ -953,6 +953,40 @@ def run_cpl_pass():
     capture.write()
 
 
+def run_record_pairs():
+    capture = Capture("record_pairs", seed=1313)
+    tag = 0
+    address = 0xE0_0000
+    previous = lambda r: r.hsrc == m.HSRC_PREVIOUS
+    literal = lambda r: r.hsrc == m.HSRC_LITERAL and not r.dwr
+
+    # a first TLP, which sets the scheduler's time
+    capture.tlp(m.NP, mrd(address, tag, 4), [], force=literal, strict=True)
+    capture.end_capture()
+    capture.info[INFO_MARKS] = capture.beat()
+
+    # bursts from an idle block: a literal, then pairs of a previous header and a literal, without and
+    # with a dictionary write
+    for n in range(8):
+        for write in (False, True):
+            tag = (tag + 1) & 0xFF
+            address += 64
+            capture.tlp(m.NP, mrd(address, tag, 4), [], force=literal, strict=True)
+            for k in range(12):
+                tag = (tag + 1) & 0xFF
+                address += 64
+                capture.tlp(m.NP, mrd(address, tag, 4), [], force=previous, strict=True)
+                tag = (tag + 1) & 0xFF
+                address += 0x10000
+                if write:
+                    capture.tlp(m.NP, mrd(address, tag, 4), [], dwr_idx=(16 * n + k) & 0xFF)
+                else:
+                    capture.tlp(m.NP, mrd(address, tag, 4), [], force=literal, strict=True)
+            capture.end_capture()
+            capture.info[INFO_MARKS + 1 + 2 * n + int(write)] = capture.beat()
+    capture.write()
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -966,6 +1000,7 @@ RUNS = {
     "dictionary": run_dictionary,
     "posted_pass": run_posted_pass,
     "cpl_pass": run_cpl_pass,
+    "record_pairs": run_record_pairs,
 }
 
 

@@ -80,5 +80,5 @@ release-1.4:
 	  $(R14_MAKE) power-groups POWER_TABLE=build/signoff/trg14/power/instances.tsv || status=1; \
 	  $(R14_MAKE) congestion || grep -q '^release_1.4:congestion:overflow ' signoff/pending || status=1; \
 	  python3 scripts/check_views.py same-lef --lef views/1.3/trg.lef --other $(R14_BUILD)/views/trg.lef || status=1; \
-	  $(MAKE) --no-print-directory bench14 bench14-release bench14-mutants || status=1; \
+	  $(MAKE) --no-print-directory RELEASE=1.4 bench14 bench14-release bench14-mutants || status=1; \
 	  exit $$status

@@ -19,13 +19,16 @@ RELEASE_PATCHES = eco/rtl.patch eco/tb.patch release/1.3/memory_gates.patch rele
 
 $(BUILD)/stamps/sources: FORCE
 	$(call stamp,$(patsubst $(RELEASE_SOURCES)/%,%,$(RTL_FILES)) $(sort $(wildcard tb/*.sv tb/*.f tb/*.rst tb/models/*.sv \
-	  tb/netlist/*.sv)) design.json $(RELEASE_PATCHES) eco/design_json.py,$(RTL_FILES))
+	  tb/netlist/*.sv)) design.json $(RELEASE_PATCHES) eco/design_json.py release/1.4/settings.mk,$(RTL_FILES))
 
 $(RELEASE_SOURCES)/applied: $(BUILD)/stamps/sources
 	rm -rf $(RELEASE_SOURCES) && mkdir -p $(RELEASE_SOURCES)
 	cp -r rtl tb $(RELEASE_SOURCES)
 	for patch in $(RELEASE_PATCHES); do patch -d $(RELEASE_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/design_json.py --design design.json --source $(RELEASE_SOURCES) --out $(BUILD)/design.json
+	python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  design['bench']['plusargs'].append('+test=record_pairs'); open(path, 'w').write(json.dumps(design, indent=2) + '\n')" \
+	  $(BUILD)/design.json
 	touch $@
 
 $(BUILD)/stamps/synth: $(RELEASE_SOURCES)/applied
@@ -46,3 +49,5 @@ REPORT_MISSES = $(shell sed -n 's/^release_1.4:layout_report:\([a-z_]*\) .*/\1/p
 
 .PHONY: release-sources
 release-sources: $(RELEASE_SOURCES)/applied
+
+include release/1.4/bench.mk
