@@ -116,11 +116,54 @@ V7 and the vias above stay, so the ECO changes the masks of M1 to M7 and V1
 to V6, 13 of the metal and via masks. A later ECO would keep the wires of a
 net that only gains a load and add a branch, which would free M6 and M7.
 
+Bench
+-----
+
+``release/1.4/tb.patch`` extends the replay run with the checks of
+LINK_ERR[3] and ID, the registers run with captures in test mode (OCC A's
+window), and adds the run record_pairs, which compares bursts with and
+without dictionary writes (the rebuilder's ``position_placed``). Its vectors
+come from ``model/gen_cases.py``. Results at commit fa0d666, 4 threads:
+
+===========================  =============================================  ======
+target                       result                                         time
+===========================  =============================================  ======
+bench14                      13 of 13 runs pass on release 1.4's RTL        335 s
+bench14-release              replay fails on release 1.3's RTL: LINK_ERR    343 s
+                             after the first timeout replay reads 0, not 8
+bench14-mutants              occ_window killed by registers,                713 s
+                             rebuilder_placed by record_pairs
+bench14-four-state           13 of 13 runs pass                             6 s
+===========================  =============================================  ======
+
+No hierarchical probe is used. The cycle in which the timer expires is found
+from the ports by a sweep of Naks that purge nothing, and a write of 1 to
+bit 3 is then placed from two cycles before that cycle to two after.
+
 Not run or open
 ---------------
 
-- The sign-off of release 1.4 has not run in full. Run S1 (``--only
-  frozen,equiv,rtl,lock`` on E3) is below, where it finished.
+- record_pairs kills the rebuilder's mutant by comparing the block with
+  itself (each TLP must leave in the same link cycle with and without
+  dictionary writes), not by a bound of the specification.
+- The bench does not check an expiry in the cycle of a link reset, a Nak
+  after the expiry and before the first replayed beat, or an Ack after the
+  expiry with TX idle. In the last case the replay starts in the cycle after
+  the expiry and ran with TLPs that the Ack had purged, in a simulation of
+  the bench's author; this is release 1.0's retry logic, and the interface
+  table now gives the Ack row only for a replay that waits behind a TLP.
+- The text says the timer is held during a replay; the RTL restarts it from
+  zero when the replay ends.
+
+- The sign-off of release 1.4 has not run in full. S1 (``--only
+  frozen,equiv,rtl,lock`` on E3) passed all four: base layers, pins, pin
+  order, outline and V7, M8, V8, M9, V9 and Pad unchanged, cells added,
+  removed, resized and moved 0, nets rerouted 37. S2 (layout and timing, on
+  E3 before the bench patch) passed rebuilt, placement, size, structure,
+  grid, crossings, lvs, electrical, parasitics, slack (63 of 63), corners,
+  macros, routing and drc; power and ir could not run, since the workload
+  run on the final netlist read ID 0x54524703 against the old bench's
+  0x54524702, which also shows the ECO's ID on the routed netlist.
 - The new register was not yet taken through the scan flush, the reset and
   capture simulations or the layout report; these are the steps of ``make
   release-1.4`` after the sign-off.
