@@ -1,6 +1,22 @@
 Maturin-TRG releases
 ====================
 
+Release 1.4
+-----------
+
+Release 1.4 reports a replay timer timeout in LINK_ERR[3] and reads ID
+0x54524703 (``doc/interface.rst``, Replay timer timeout). It is made as a
+metal-only ECO on release 1.3's routed database: 13 spare cells take the new
+logic, 28 spare inputs leave their tie nets, and 37 nets are routed again.
+No cell is added, removed, moved or resized (S1, frozen). The ECO changes
+the wires of M1 to M7 and the vias between them, and M8, M9 and the vias
+above M7 stay. The plan, the runs and the figures are in
+``runs/r14_eco.rst``.
+
+Release 1.4 is not signed off. Its whole sign-off and its release run from a
+clean checkout (``make release-1.4``) have not run, and the old releases'
+DEFs have not been rebuilt at its head.
+
 Release 1.3
 -----------
 
