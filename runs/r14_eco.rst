@@ -143,6 +143,9 @@ bit 3 is then placed from two cycles before that cycle to two after.
 Not run or open
 ---------------
 
+- The sign-off's design check counts 13 bench runs against the limit of 12
+  (S3), since record_pairs is a run of its own. It must become a part of an
+  existing run; the row stands in ``signoff/pending``.
 - record_pairs kills the rebuilder's mutant by comparing the block with
   itself (each TLP must leave in the same link cycle with and without
   dictionary writes), not by a bound of the specification.
