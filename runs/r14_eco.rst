@@ -146,6 +146,9 @@ Not run or open
 - The sign-off's design check counts 13 bench runs against the limit of 12
   (S3), since record_pairs is a run of its own. It must become a part of an
   existing run; the row stands in ``signoff/pending``.
+- In S3 the bench check failed one of 19 items: the registers run's capture
+  in test mode clocks scan_clk at 60 ns, while the design file gives scan_clk
+  no period. Coverage passed (3 of 3).
 - record_pairs kills the rebuilder's mutant by comparing the block with
   itself (each TLP must leave in the same link cycle with and without
   dictionary writes), not by a bound of the specification.
