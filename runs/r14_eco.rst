@@ -146,6 +146,21 @@ Not run or open
 - The sign-off's design check counts 13 bench runs against the limit of 12
   (S3), since record_pairs is a run of its own. It must become a part of an
   existing run; the row stands in ``signoff/pending``.
+- S2 and S3 together, on E3 with the bench patch in S3: setup +8.4 ps and
+  hold +4.6 ps over every mode and corner (as release 1.3's R17), cell area
+  15,385 um2, power 154.97 mW at the workload, clocks 27 of 27, sdc,
+  constrained and exceptions passed, IR passed, coverage passed, mutants
+  passed (2 of 2 items). The goals check errored in both, since each run
+  measured only half of the goals' figures; together they meet both goals.
+- The sign-off's mutant sample on release 1.4 still leaves the rebuilder's
+  control mutant 99 alive (``trg_rebuilder.sv`` line 211, ``position_placed``
+  stuck at 0 after ``pos == queue_count + 1``). The bench's record_pairs
+  kills the mutant of ``tests/cases/mutants14/rebuilder_placed.patch``,
+  which is at line 213, so it does not test the sample's mutant. OCC A's
+  window mutant is no longer reported.
+- gatesim failed on the final netlist's registers run from every start: the
+  new test-mode capture reads scan_out outside shift, which the netlist's
+  scan chains drive. The row stands in ``signoff/pending``.
 - In S3 the bench check failed one of 19 items: the registers run's capture
   in test mode clocks scan_clk at 60 ns, while the design file gives scan_clk
   no period. Coverage passed (3 of 3).
