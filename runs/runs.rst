@@ -118,4 +118,5 @@ R18  4f90d4f  R17, record        8.4           0             4.6          95    
   the chain list, and E3 gave DEF a7ffb170.... S1 ran ``signoff run
   signoff/trg14.toml --only frozen,equiv,rtl,lock`` on E3: 4 passed, cells
   added, removed, resized and moved 0, nets rerouted 37. S2 is the layout
-  and timing part of the same configuration on E3 (``r14_eco.rst``).
+  and timing part of the same configuration on E3, and S3 its function,
+  power and mutant part with the bench patch of fa0d666 (``r14_eco.rst``).
