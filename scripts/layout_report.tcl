@@ -14,13 +14,15 @@ set utilization_tolerance 2.0
 set slvt_limit 32.0                   ;# percent of instances
 
 # RELEASE TARGETS
-# Judged only when REPORT_TARGETS is 1.2 or 1.3, so earlier releases keep their verdicts. Release 1.3
-# judges release 1.2's targets, its lockup latches and the arrivals of scan_en and test_mode.
+# Judged only when REPORT_TARGETS is 1.2, 1.3 or 1.4, so earlier releases keep their verdicts. Release
+# 1.3 judges release 1.2's targets, its lockup latches and the arrivals of scan_en and test_mode.
+# Release 1.4 judges the same, with the setup time of each scan enable added to its arrival.
 set targets [expr {[info exists ::env(REPORT_TARGETS)] ? $::env(REPORT_TARGETS) : ""}]
-if {$targets ni {"" 1.2 1.3}} {
-  puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2 or 1.3"
+if {$targets ni {"" 1.2 1.3 1.4}} {
+  puts "FAIL  layout_report $stage: REPORT_TARGETS $targets is not 1.2, 1.3 or 1.4"
   exit 1
 }
+set test_targets [expr {$targets in {1.3 1.4}}]
 set inverter_limit 10000              ;# after routing
 set hold_buffer_limit 2000
 set r11_hold_area 257.69              ;# um2 of hold buffers in R11's final database (release 1.1)
@@ -137,7 +139,7 @@ if {[catch {
       # Release 1.3 counts the memories' clock pins too; a write clock pin has no clock-to-output arc,
       # so all_registers leaves it out.
       set sinks [all_registers -clock $clock -clock_pins]
-      if {$targets eq "1.3"} {
+      if {$test_targets} {
         foreach inst [$block getInsts] {
           if {![[$inst getMaster] isBlock]} continue
           foreach iterm [$inst getITerms] {
@@ -245,13 +247,41 @@ if {[catch {
       return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
     }
 
+    # Latest arrival plus the pin's setup time, edge by edge, from the setup arcs of its cell at the
+    # loaded corner. A pin without a setup arc gives no time, so its group fails.
+    proc latest_with_setup {pin} {
+      set setup_rise ""
+      set setup_fall ""
+      foreach edge [get_timing_edges -to $pin] {
+        if {[$edge role] ne "setup"} continue
+        foreach {property name} {delay_max_rise setup_rise delay_max_fall setup_fall} {
+          set value [get_property $edge $property]
+          if {[set $name] eq "" || $value > [set $name]} {
+            set $name $value
+          }
+        }
+      }
+      if {$setup_rise eq "" || $setup_fall eq ""} {
+        lappend ::no_setup [get_full_name $pin]
+        return ""
+      }
+      set times {}
+      foreach {property setup} [list arrival_max_rise $setup_rise arrival_max_fall $setup_fall] {
+        set time [get_property $pin $property]
+        if {[string is double -strict $time] && abs($time) < 1e30} {
+          lappend times [expr {$time + $setup}]
+        }
+      }
+      return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+    }
+
     # One group's worst pin against its bound. A group that the pin does not reach fails.
-    proc show_group {group pins bound {note ""}} {
+    proc show_group {group pins bound {note ""} {add_setup 0}} {
       set worst ""
       set worst_pin ""
       set reached 0
       foreach pin $pins {
-        set time [latest $pin]
+        set time [expr {$add_setup ? [latest_with_setup $pin] : [latest $pin]}]
         if {$time eq ""} continue
         incr reached
         if {$worst eq "" || $time > $worst} {
@@ -318,10 +348,19 @@ if {[catch {
         }
         lappend enables $pin
       }
+      set ::no_setup {}
+      set add_setup [expr {$::targets eq "1.4"}]
+      set note "scan flops $flops, clock gates $gates[expr {$add_setup ? ", setup added" : ""}]"
       if {$flops == 0} {
         show_group "scan enables" {} $scan_enable_bound "no scan flop"
       } else {
-        show_group "scan enables" $enables $scan_enable_bound "scan flops $flops, clock gates $gates"
+        show_group "scan enables" $enables $scan_enable_bound $note $add_setup
+      }
+      if {[llength $::no_setup]} {
+        set verdict [judge_target "scan_en setup arcs" 0 \
+          "[llength $::no_setup] scan enables without a setup arc, the first [lindex $::no_setup 0]"]
+        puts [format "  %-9s %-30s %6d %9s %8s %-4s %s" scan_en "scan enables without setup" [llength $::no_setup] \
+          n/a - $verdict [lindex $::no_setup 0]]
       }
       if {[llength $unreached]} {
         set verdict [judge_target "scan_en at scan flops" 0 \
@@ -650,7 +689,7 @@ if {[catch {
   # LOCKUP LATCHES
   # A lockup latch is clocked by a leaf of the domain that launches into it. A long wire from that leaf
   # gave one latch of release 1.2 a slow clock edge, so each must stand within reach of its driver.
-  if {$targets eq "1.3"} {
+  if {$test_targets} {
     puts "LOCKUP LATCHES AFTER $stage"
     if {!$tree_built} {
       show "lockup latches" [llength $lockups] "judged after the clock tree"
@@ -772,9 +811,9 @@ if {[catch {
   # Every mode holds scan_en and test_mode by case analysis, so no mode times their trees. Release 1.3
   # bounds their arrivals at the scan enables and clock roots, in the shift mode's constraints where
   # there is a shift mode.
-  if {$targets eq "1.3" && !$tree_built} {
+  if {$test_targets && !$tree_built} {
     puts "TEST PINS: judged after the clock tree (stage $stage)"
-  } elseif {$targets eq "1.3"} {
+  } elseif {$test_targets} {
     set control_sdc [lrange $sdc_pairs 0 1]
     foreach {mode sdc} $sdc_pairs {
       if {$mode eq "shift"} {
@@ -800,7 +839,7 @@ if {[catch {
     puts "FAIL  layout_report $stage: [llength $failures] of [llength $checks] checks failed, the first: [lindex $failures 0]; $summary"
     exit 1
   }
-  if {[llength $missed] && $targets eq "1.3"} {
+  if {[llength $missed] && $test_targets} {
     puts "OPEN  layout_report $stage: [llength $checks] checks, listed misses open: [join $missed {, }]; $summary"
     exit 0
   }

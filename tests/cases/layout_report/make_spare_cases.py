@@ -5,7 +5,8 @@ The lockup latch cases are placed only: --lockups 2 30 40 for lockup_far and loc
 --lockups 2 6 for lockups_near and lockup_miss_met. The memory clock cases, memory_late_wclk and
 memory_late_wclk_old, are placed only, with --memory-buffers 6. Each of these lockup and memory cases also
 takes --scan-control, so that release 1.3's test pins pass there. The test pin cases are placed only, with
---scan-control and --scan-enable-delay 14 for scan_enable_late and scan_enable_listed_miss, --select-delay 14 for
+--scan-control and --scan-enable-delay 14 for scan_enable_late and scan_enable_listed_miss, 11 for
+scan_enable_setup_late and 10 for scan_enable_setup_met (release 1.4 adds the setup time), --select-delay 14 for
 occ_select_late, --start-delay 120 for occ_start_late, --test-mode-delay 140 for test_mode_late, --scan-en-lost for
 scan_en_missing, --scan-en-lost --no-scan-en-port for scan_en_no_port and --no-occ for occ_missing."""
 import argparse
