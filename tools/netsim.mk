@@ -64,8 +64,8 @@ REPORT_SDCS = $(foreach mode,$(MODES),$(mode) constraints/trg_$(mode).sdc)
 REPORT_RESULTS ?= $(RESULTS)
 REPORT_DB ?= $(REPORT_RESULTS)/$(REPORT_DB_$(REPORT_STAGE))
 
-# REPORT_TARGETS=1.2 also judges release 1.2's inverters, hold buffers and spare cells, and 1.3 its
-# lockup latches as well.
+# REPORT_TARGETS=1.2 also judges release 1.2's inverters, hold buffers and spare cells, 1.3 its
+# lockup latches and test pin arrivals as well, and 1.4 the scan enables' setup times on top.
 REPORT_TARGETS ?=
 
 # Clock wires before routing are estimated on this layer when it is set, as the flow's own estimate is.
