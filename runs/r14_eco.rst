@@ -81,6 +81,7 @@ run  what changed                                                         result
 E1   detailed route bounded to M2 to M5                                   stopped
 E2   detailed route on M2 to M7, global route of the changed nets M2-M5   chain list
 E3   chain list names compared without escapes                            routed
+E4   wires kept on the nets that only gain a load                         no gain
 ===  ===================================================================  ========
 
 - E1: bounded to the ECO's layers, the detailed router took every wire above
@@ -90,6 +91,10 @@ E3   chain list names compared without escapes                            routed
   stopped at the chain list, whose names it compared with their escapes.
 - E3 (8 threads, 46 s): cells added 0, removed 0, moved or resized 0, 36
   nets routed again, DEF a7ffb170....
+- E4 kept the wires of the 24 touched nets that lose no pin, to free M6 and
+  M7. The router routed clean in 12 s, but it lays a net whose pins changed
+  again as a whole, so 39 nets differed from release 1.3 and M6 (12 nets)
+  and M7 (8 nets) still changed. E3 stays the release's ECO.
 
 Slack at the changed registers in the router's timing (worst of the corners,
 release 1.3's parasitics before, the ECO's extraction after):
@@ -115,6 +120,8 @@ wires there, which the ECO removes and lays again. The base layers, M8, M9,
 V7 and the vias above stay, so the ECO changes the masks of M1 to M7 and V1
 to V6, 13 of the metal and via masks. A later ECO would keep the wires of a
 net that only gains a load and add a branch, which would free M6 and M7.
+Run E4 tried that with the router as it is, which rerouted those nets whole
+all the same.
 
 Bench
 -----

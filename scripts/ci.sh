@@ -34,10 +34,14 @@ if grep -q '^coverage' signoff/ci_checks.txt 2>/dev/null; then
   step coverage signoff run signoff/trg.toml --only coverage --out build/signoff/ci-coverage -j "$cores"
 fi
 
-# RELEASE 1.3
-# The memory wrappers' patch applies after release 1.1's, and the bench passes on the patched RTL.
+# RELEASES 1.3 AND 1.4
+# Release 1.3's memory gates apply after release 1.1's patches, and release 1.4's timer patches after
+# them. Release 1.4's design file and bench pass on its RTL, which holds release 1.3's, and its replay
+# run fails on release 1.3's RTL.
 step sources-1.3 make release-sources RELEASE=1.3
-step function-1.3 signoff run signoff/trg13.toml --only lock,design,bench --out build/signoff/ci-function-13 -j "$cores"
+step sources-1.4 make release-sources RELEASE=1.4
+step function-1.4 signoff run signoff/trg14.toml --only design,bench --out build/signoff/ci-function-14 -j "$cores"
+step bench14-release make bench14-release RELEASE=1.4
 
 # FLOW THROUGH GLOBAL PLACEMENT
 # Release 1.3, the release under work, is placed. Release 1.0's database is frozen, and make signoff
