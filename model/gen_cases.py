@@ -787,8 +787,7 @@ def run_release():
     capture.write()
 
 
-def run_dictionary():
-    capture = Capture("dictionary", seed=1010)
+def dictionary_records(capture):
     rng = capture.rng
     tag = [0, 0, 0]
 
@@ -899,6 +898,11 @@ def run_dictionary():
     # random traffic over every header source
     random_traffic(capture, rng, 400, max_payload=32)
     capture.end_capture()
+
+
+def run_dictionary():
+    capture = Capture("dictionary", seed=1010)
+    dictionary_records(capture)
     capture.write()
 
 
@@ -953,20 +957,26 @@ def run_cpl_pass():
     capture.write()
 
 
-def run_record_pairs():
-    capture = Capture("record_pairs", seed=1313)
+# Release 1.4's dictionary run: the dictionary capture, then bursts of record pairs from an idle block.
+PAIR_MARKS = INFO_MARKS + 2
+RATE_MARKS = INFO_MARKS + 18
+
+
+def run_dictionary_pairs():
+    capture = Capture("dictionary_pairs", seed=1010)
+    dictionary_records(capture)
+    capture.info[INFO_MARKS] = capture.beat()
     tag = 0
     address = 0xE0_0000
     previous = lambda r: r.hsrc == m.HSRC_PREVIOUS
     literal = lambda r: r.hsrc == m.HSRC_LITERAL and not r.dwr
 
-    # a first TLP, which sets the scheduler's time
+    # a first TLP after the dictionary capture
     capture.tlp(m.NP, mrd(address, tag, 4), [], force=literal, strict=True)
     capture.end_capture()
-    capture.info[INFO_MARKS] = capture.beat()
+    capture.info[INFO_MARKS + 1] = capture.beat()
 
-    # bursts from an idle block: a literal, then pairs of a previous header and a literal, without and
-    # with a dictionary write
+    # a literal, then pairs of a previous header and a literal, without and with a dictionary write
     for n in range(8):
         for write in (False, True):
             tag = (tag + 1) & 0xFF
@@ -983,7 +993,28 @@ def run_record_pairs():
                 else:
                     capture.tlp(m.NP, mrd(address, tag, 4), [], force=literal, strict=True)
             capture.end_capture()
-            capture.info[INFO_MARKS + 1 + 2 * n + int(write)] = capture.beat()
+            capture.info[PAIR_MARKS + 2 * n + int(write)] = capture.beat()
+
+    # one pair a beat, an unchanged previous header (2 DW) and a literal (6 DW), so that the first pair
+    # of a burst meets an empty rebuilder with its literal in the second lane
+    # Completions without data are used because the NP crossing cannot take two descriptors every cycle.
+    header = cpl_nodata(0)
+    capture.tlp(m.CPL, header, [], force=literal, strict=True)
+    capture.end_capture()
+    capture.info[RATE_MARKS] = capture.beat()
+    for n in range(8):
+        for write in (False, True):
+            for k in range(12):
+                capture.tlp(m.CPL, header, [], force=previous, strict=True)
+                tag = (tag + 1) & 0xFF
+                header = cpl_nodata(tag)
+                if write:
+                    capture.tlp(m.CPL, header, [], dwr_idx=(128 + 16 * n + k) & 0xFF)
+                else:
+                    capture.tlp(m.CPL, header, [], force=literal, strict=True)
+            assert len(capture.dws) % m.DW_PER_BEAT == 0
+            capture.end_capture()
+            capture.info[RATE_MARKS + 1 + 2 * n + int(write)] = capture.beat()
     capture.write()
 
 
@@ -1000,7 +1031,7 @@ RUNS = {
     "dictionary": run_dictionary,
     "posted_pass": run_posted_pass,
     "cpl_pass": run_cpl_pass,
-    "record_pairs": run_record_pairs,
+    "dictionary_pairs": run_dictionary_pairs,
 }
 
 

@@ -1,13 +1,15 @@
 # BENCH OF RELEASE 1.4
 # The patched bench of this release on its own RTL, on release 1.3's RTL and on the mutants of
-# tests/cases/mutants14. The design file lists twelve runs, and record_pairs is added here.
+# tests/cases/mutants14. The design file's twelve runs are kept, and the dictionary run holds the
+# record pairs and the pair rate.
 BENCH14_DIR = $(BUILD)/bench14
-BENCH14_RUN = record_pairs
+BENCH14_RUN = dictionary
 BENCH14_OLD_SOURCES = build/trg13/src
 BENCH14_OLD_RTL = $(patsubst $(RELEASE_SOURCES)/%,$(BENCH14_OLD_SOURCES)/%,$(RTL_FILES))
 
 # Each mutant with the run that must fail on it and a word of the check that must fail there.
-BENCH14_MUTANTS = occ_window:registers:captures rebuilder_placed:record_pairs:dictionary
+BENCH14_MUTANTS = occ_window:registers:captures rebuilder_placed:dictionary:pairs \
+  rebuilder_placed_second:dictionary:rate scan_out_gate:registers:scan_en
 
 .PHONY: bench14 bench14-release bench14-mutants bench14-four-state
 
@@ -52,4 +54,4 @@ bench14-mutants: $(RELEASE_SOURCES)/applied
 bench14-four-state: $(RELEASE_SOURCES)/applied
 	@$(MAKE) --no-print-directory bench-four-state BENCH4_DIR=$(BENCH14_DIR)/four_state \
 	  BENCH_TB_FILES='$(addprefix $(RELEASE_SOURCES)/,$(shell cat tb/trg_tb_files.f))' \
-	  BENCH_RUNS='$(BENCH_RUNS) $(BENCH14_RUN)'
+	  BENCH_RUNS='$(BENCH_RUNS)'

@@ -21,14 +21,16 @@ $(BUILD)/stamps/sources: FORCE
 	$(call stamp,$(patsubst $(RELEASE_SOURCES)/%,%,$(RTL_FILES)) $(sort $(wildcard tb/*.sv tb/*.f tb/*.rst tb/models/*.sv \
 	  tb/netlist/*.sv)) design.json $(RELEASE_PATCHES) eco/design_json.py release/1.4/settings.mk,$(RTL_FILES))
 
+# The design file keeps its twelve runs, and states scan_clk at the shift mode's 10 ns, at which the
+# registers run clocks it.
 $(RELEASE_SOURCES)/applied: $(BUILD)/stamps/sources
 	rm -rf $(RELEASE_SOURCES) && mkdir -p $(RELEASE_SOURCES)
 	cp -r rtl tb $(RELEASE_SOURCES)
 	for patch in $(RELEASE_PATCHES); do patch -d $(RELEASE_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 eco/design_json.py --design design.json --source $(RELEASE_SOURCES) --out $(BUILD)/design.json
 	python3 -c "import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
-	  design['bench']['plusargs'].append('+test=record_pairs'); open(path, 'w').write(json.dumps(design, indent=2) + '\n')" \
-	  $(BUILD)/design.json
+	  [clock.update(period_ns=10.0) for clock in design['clocks'] if clock['port'] == 'scan_clk']; \
+	  open(path, 'w').write(json.dumps(design, indent=2) + '\n')" $(BUILD)/design.json
 	touch $@
 
 $(BUILD)/stamps/synth: $(RELEASE_SOURCES)/applied
