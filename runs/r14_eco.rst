@@ -128,24 +128,88 @@ Bench
 
 ``release/1.4/tb.patch`` extends the replay run with the checks of
 LINK_ERR[3] and ID, the registers run with captures in test mode (OCC A's
-window), and adds the run record_pairs, which compares bursts with and
-without dictionary writes (the rebuilder's ``position_placed``). Its vectors
-come from ``model/gen_cases.py``. Results at commit fa0d666, 4 threads:
+window), and the dictionary run with record pairs and a pair-rate check.
+The first version (commit fa0d666) added record_pairs as a thirteenth run;
+the sign-off's design check allows twelve (S3), so its bursts now follow the
+dictionary capture in the dictionary run, with vectors
+``tests/cases/dictionary_pairs_*.hex`` from ``model/gen_cases.py``. Release
+1.3's dictionary vectors are unchanged.
 
-===========================  =============================================  ======
-target                       result                                         time
-===========================  =============================================  ======
-bench14                      13 of 13 runs pass on release 1.4's RTL        335 s
-bench14-release              replay fails on release 1.3's RTL: LINK_ERR    343 s
+- Pair rate: 16 bursts of 12 pairs from an idle block, a Cpl without data
+  from the previous header and a literal Cpl in each beat, half of them with
+  dictionary writes. From ``doc/spec.rst`` (Ingress, Decoder, Header
+  rebuild, Stage writer, Crossing, Scheduler, Framer) the link side is the
+  slower end, so from the third TLP of a burst TLP k must leave within
+  (k - 2) / 2 link cycles of TLP 2. This kills the sample's mutant 99
+  (``position_placed[1]`` stuck at 0 with an empty queue), which delays a
+  literal write in the second lane by a core cycle.
+- scan_clk: the capture now pulses scan_clk on a 10 ns grid, and scan_clk
+  runs at 10 ns while the registers run is out of test mode. The release's
+  design file states scan_clk at 10 ns, the shift mode's period.
+- scan_out is judged only while scan_en is low, where each chain output is
+  gated to 0, so the check holds on the netlist with its chains.
+
+Results at commit 2f021cf, 4 threads:
+
+===========================  ==============================================  ======
+target                       result                                          time
+===========================  ==============================================  ======
+bench14                      12 of 12 runs pass on release 1.4's RTL         271 s
+bench14-release              replay fails on release 1.3's RTL: LINK_ERR     256 s
                              after the first timeout replay reads 0, not 8
-bench14-mutants              occ_window killed by registers,                713 s
-                             rebuilder_placed by record_pairs
-bench14-four-state           13 of 13 runs pass                             6 s
-===========================  =============================================  ======
+bench14-mutants              occ_window and scan_out_gate killed by          1120 s
+                             registers, rebuilder_placed and
+                             rebuilder_placed_second by dictionary
+bench14-four-state           12 of 12 runs pass                              6 s
+B1, ``--only design,bench``  design 15 of 15, bench 19 of 19 (scan_clk       262 s
+                             10.0 ns applied) on E3's sources
+===========================  ==============================================  ======
+
+On the sign-off's mutated netlist, the dictionary run fails with mutant 99
+from all four starts and passes with no mutant. On the final netlist of E3
+the registers and dictionary runs pass from all four starts (registers
+takes about 40 s there, against 17.6 s before the scan_clk grid).
 
 No hierarchical probe is used. The cycle in which the timer expires is found
 from the ports by a sweep of Naks that purge nothing, and a write of 1 to
 bit 3 is then placed from two cycles before that cycle to two after.
+
+Own checks on the ECO's database
+--------------------------------
+
+The layout report now judges release 1.4's targets (``REPORT_TARGETS =
+1.4``): release 1.3's, with the setup time of each scan enable at SS added
+to its scan_en arrival, which release 1.3 left out. The setup time is the
+largest of the pin's setup arcs at the loaded corner, rise and fall apart.
+On E3's database, at commit 0ac827b:
+
+====================================  ===========  ============
+scan_en at the scan enables           arrival, ps  with setup
+====================================  ===========  ============
+u_framer.out_data_n[47]/SE (worst)    507.7        565.8
+bound                                 1,000        1,000
+====================================  ===========  ============
+
+The new cases ``scan_enable_setup_late`` (964.8 ps without setup, 1,031 ps
+with it, fails) and ``scan_enable_setup_met`` (954.2 ps with setup, passes)
+show the difference. A scan enable without a setup arc fails the report.
+Every other figure of the report equals release 1.3's R17, since the ECO
+adds no cell: insertion 341.1 ps (core_clk), 307.8 ps (link_clk) and 346.3
+ps (scan_clk), skew 63.8, 44.9 and 72.4 ps, lockup latches 2.0 and 1.6 um,
+1,829 hold buffers, SLVT 15.6%. The inverters (16,583) stay a listed miss.
+
+``make RELEASE=1.4 congestion`` reads the ECO's global route database,
+where the router has the block's routed wires as usage and the 36 changed
+nets on top: no gcell over capacity on M2 to M7. Release 1.3's 95 tracks
+over capacity were counted on its global route, before detailed routing,
+and stay its listed miss. ``check_views.py same-lef`` finds release 1.4's
+LEF equal to release 1.3's (273.078 x 183.6 um, 1,059 pins).
+
+A clean clone of commit 67affd6 rebuilt the earlier final DEFs byte for
+byte in about four minutes each at 8 threads: ``make final`` b25faaef...,
+``make eco`` 8f38c69c..., ``make RELEASE=1.2 final`` d368c40c... and
+``make RELEASE=1.3 final`` f1fdf9ea.... The commits after it change no
+input of these builds.
 
 Not run or open
 ---------------
