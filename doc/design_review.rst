@@ -367,7 +367,19 @@ The faults found and what became of them:
   layer range, and the global route of the changed nets stays on M2 to M5.
 - A net that only gains a load loses all its wires and is laid again, so the
   ECO changes M6 and M7 where those nets had wires (13 and 8 nets), and 13
-  masks in all. Open: keeping such a net's wires and adding a branch.
+  masks in all. Keeping such a net's wires (E4) did not help, because the
+  router lays a net whose pins changed again as a whole. Open.
+- The bench's first version added a thirteenth run, against the sign-off's
+  twelve, clocked scan_clk at 60 ns with no period in the design file, and
+  judged scan_out outside shift, which the netlist's chains drive. The
+  record pairs moved into the dictionary run, scan_clk runs on the shift
+  mode's 10 ns grid, and scan_out is judged only with scan_en low.
+- The sample's rebuilder mutant (``position_placed[1]`` with an empty queue)
+  survived a test of every position. The dictionary run's pair-rate check,
+  bounded from the specification's rates, now kills it on the sign-off's
+  own mutated netlist.
+- The layout report's scan-enable bound left out the setup time of the
+  scan enable. Release 1.4's report adds it (565.8 ps against 1 ns).
 - A timeout and a Nak acted on in the same cycle start one replay. The
   specification sets LINK_ERR[3] then, since the timer did expire
   (``doc/interface.rst``, Replay timer timeout).
@@ -375,5 +387,5 @@ The faults found and what became of them:
   set with no replay run. The specification keeps the bit, for the same
   reason.
 
-Not checked: the bench's new checks and the mutant tests of release 1.4 on
-the ECO's netlist, and the whole sign-off of release 1.4.
+Not checked here: the whole sign-off of release 1.4, which is the release
+run's (``runs/r14_eco.rst``).
