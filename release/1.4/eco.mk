@@ -72,13 +72,18 @@ eco14-picture: $(R14_BUILD)/final.def
 # WHOLE RELEASE
 # Release 1.3 is built as it is, the patched RTL is synthesized, the ECO is planned and made, and release
 # 1.4's configuration is signed off with every own check after it.
+# The bench's own targets need only the sources, so they run beside the sign-off.
 release-1.4:
 	$(MAKE) --no-print-directory RELEASE=1.3 final
 	$(MAKE) --no-print-directory RELEASE=1.4 synth
 	$(MAKE) --no-print-directory eco14-plan-test eco14 eco14-picture
-	$(R14_MAKE) signoff; status=$$?; \
+	mkdir -p $(R14_BUILD)/bench14; \
+	  $(MAKE) --no-print-directory RELEASE=1.4 bench14 bench14-release bench14-mutants > $(R14_BUILD)/bench14/targets.log 2>&1 & \
+	  bench=$$!; \
+	  $(R14_MAKE) signoff; status=$$?; \
 	  $(R14_MAKE) power-groups POWER_TABLE=build/signoff/trg14/power/instances.tsv || status=1; \
 	  $(R14_MAKE) congestion || grep -q '^release_1.4:congestion:overflow ' signoff/pending || status=1; \
 	  python3 scripts/check_views.py same-lef --lef views/1.3/trg.lef --other $(R14_BUILD)/views/trg.lef || status=1; \
-	  $(MAKE) --no-print-directory RELEASE=1.4 bench14 bench14-release bench14-mutants || status=1; \
+	  wait $$bench || status=1; \
+	  grep '^PASS\|^FAIL' $(R14_BUILD)/bench14/targets.log; \
 	  exit $$status
