@@ -41,6 +41,20 @@ trg13,setup_slack_ns,0.00843
 trg13,synth_cells,85273
 trg13,timed_endpoints,109107
 trg13,wire_length_um,1.09367e+06
+trg14,bench_link_fill_pct,98.79
+trg14,cell_area_um2,15384.9
+trg14,core_area_um2,48182.9
+trg14,die_area_um2,50137.1
+trg14,excepted_endpoints,13354
+trg14,exceptions,13
+trg14,hold_slack_ns,0.004608
+trg14,max_delays_ns,0.888
+trg14,period_ns,0.8889
+trg14,power_mw,154.97
+trg14,setup_slack_ns,0.00843
+trg14,synth_cells,85309
+trg14,timed_endpoints,109113
+trg14,wire_length_um,1.09424e+06
 trg_eco,bench_link_fill_pct,98.79
 trg_eco,cell_area_um2,15346.7
 trg_eco,core_area_um2,48182.9
