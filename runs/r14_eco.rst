@@ -161,7 +161,7 @@ bench14-mutants              occ_window and scan_out_gate killed by          112
                              registers, rebuilder_placed and
                              rebuilder_placed_second by dictionary
 bench14-four-state           12 of 12 runs pass                              6 s
-B1, ``--only design,bench``  design 15 of 15, bench 19 of 19 (scan_clk       262 s
+S5, ``--only design,bench``  design 15 of 15, bench 19 of 19 (scan_clk       262 s
                              10.0 ns applied) on E3's sources
 ===========================  ==============================================  ======
 

@@ -56,6 +56,8 @@ C16  trial    GDS, release 1.3   2.0 (flow)    0             10.0 (flow)  125   
 C17  6981c9c  GDS, release 1.3   0.9 (flow)    0             10.0 (flow)  95        n/a    15,385         100,491 (16,521)
 R17  4f90d4f  clean, release     8.4           0             4.6          95        0      15,385         100,491 (16,521)
 R18  4f90d4f  R17, record        8.4           0             4.6          95        0      15,385         100,491 (16,521)
+S4   2f021cf  E3, record         8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
+R19  2f021cf  clean, release     8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -120,3 +122,15 @@ R18  4f90d4f  R17, record        8.4           0             4.6          95    
   added, removed, resized and moved 0, nets rerouted 37. S2 is the layout
   and timing part of the same configuration on E3, and S3 its function,
   power and mutant part with the bench patch of fa0d666 (``r14_eco.rst``).
+- S5 ran ``--only design,bench`` at commit 2f021cf with the bench's fixes,
+  and passed both. S4 then ran ``signoff run signoff/trg14.toml --record
+  --only bench,size,placement,routing,power,slack,exceptions,constrained,sdc``
+  on E3's database, which wrote release 1.4's rows in ``signoff.csv``.
+- R19 ran ``make release-1.4`` from a clean clone of 2f021cf with an empty
+  build folder and HOME. It rebuilt release 1.3's DEF (f1fdf9ea...) and
+  E3's (a7ffb170...), and 26 checks passed, gatesim 24 of 24 and mutants
+  (30 of 30, 20 of 20 control) among them. It failed record, since
+  ``signoff.csv`` had no row for release 1.4 yet, and clocks, sdc,
+  constrained and exceptions, whose timing runs were stopped by a stray
+  process kill of ours while they ran. Its own checks passed. It is no
+  verdict on the design.
