@@ -131,6 +131,6 @@ R19  2f021cf  clean, release     8.4           0             4.6          n/a   
   E3's (a7ffb170...), and 26 checks passed, gatesim 24 of 24 and mutants
   (30 of 30, 20 of 20 control) among them. It failed record, since
   ``signoff.csv`` had no row for release 1.4 yet, and clocks, sdc,
-  constrained and exceptions, whose timing runs were stopped by a stray
-  process kill of ours while they ran. Its own checks passed. It is no
-  verdict on the design.
+  constrained and exceptions, whose timing runs were stopped while they ran
+  by a kill meant for another run's processes. Its own checks passed. It is
+  no verdict on the design.
