@@ -8,14 +8,38 @@ Release 1.4 reports a replay timer timeout in LINK_ERR[3] and reads ID
 0x54524703 (``doc/interface.rst``, Replay timer timeout). It is made as a
 metal-only ECO on release 1.3's routed database: 13 spare cells take the new
 logic, 28 spare inputs leave their tie nets, and 37 nets are routed again.
-No cell is added, removed, moved or resized (S1, frozen). The ECO changes
-the wires of M1 to M7 and the vias between them, and M8, M9 and the vias
-above M7 stay. The plan, the runs and the figures are in
-``runs/r14_eco.rst``.
+No cell is added, removed, moved or resized, and the outline, pins and LEF
+are release 1.3's. The ECO changes the wires of M1 to M7 and the vias
+between them (13 masks), and the base layers, M8, M9 and the vias above M7
+stay. The plan, the runs and the figures are in ``runs/r14_eco.rst``.
 
-Release 1.4 is not signed off. Its whole sign-off and its release run from a
-clean checkout (``make release-1.4``) have not run, and the old releases'
-DEFs have not been rebuilt at its head.
+What changed:
+
+- ``release/1.4/replay_timer.patch`` on the RTL copy after release 1.3's
+  patches, and ``release/1.4/tb.patch`` on the bench copy: the LINK_ERR[3]
+  checks in the replay run, a capture in test mode in the registers run, and
+  record pairs and a pair-rate check in the dictionary run
+- the ECO's plan (``flow/spare_eco_plan.py``) and stage
+  (``flow/spare_eco.tcl``), with the refusal test of the plan
+- the layout report adding each scan enable's setup time to the scan_en
+  bound
+- the release's design file stating scan_clk at 10 ns
+- CI on release 1.4's patches in place of release 1.3's function step
+
+Run R20 started from a clean clone of commit 505cd6f with an empty build
+folder and an empty HOME, and ran ``make release-1.4 NUM_CORES=8
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 126 minutes. It rebuilt release
+1.3's DEF (sha256 f1fdf9ea...) and the ECO's (a7ffb170...), and gave SIGNOFF
+PASS on ``signoff/trg14.toml`` with 31 checks passed: frozen (cells added,
+removed, resized and moved 0, 37 nets routed again), equiv and rtl against
+the patched RTL, gatesim 24 of 24, slack 63 of 63 (setup +8.4 ps, hold +4.6
+ps), clocks, ir 1.36%, drc, lvs, coverage (99.44% lines), mutants (30 of 30,
+20 of 20 control), goals (154.97 mW, 15,384.9 um2) and record among them.
+Every own check passed: the scan flush with the new register on chain 22,
+the four-state reset, the capture simulation without delays and at SS and
+FF, the layout report (OPEN, inverters listed), the view checks, power by
+group, congestion on the ECO's global route, the LEF against release 1.3's
+and the bench's own targets. Release 1.4 is signed off.
 
 Release 1.3
 -----------

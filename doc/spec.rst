@@ -1484,6 +1484,7 @@ with the run that made it.
 - The RTL changed after the freeze for timing (respacer, ingress, history,
   crossing) and for the four-state bench (stage writer). Each change has its
   reason in its commit.
-- Release 1.4's ECO changes M6 and M7 where existing nets that gain a load
-  had wires, since the ECO stage lays such a net again as a whole. Its
-  sign-off has run in parts (S1, S2), not whole (``runs/r14_eco.rst``).
+- Release 1.4 is signed off (R20). Its ECO changes M6 and M7 where
+  existing nets that gain a load had wires, since the router lays such a
+  net again as a whole, so 13 metal and via masks change
+  (``runs/r14_eco.rst``).

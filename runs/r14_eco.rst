@@ -211,55 +211,87 @@ byte in about four minutes each at 8 threads: ``make final`` b25faaef...,
 ``make RELEASE=1.3 final`` f1fdf9ea.... The commits after it change no
 input of these builds.
 
+Release run R20
+---------------
+
+R20 ran ``make release-1.4 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in a clean clone of commit 505cd6f, with an empty
+build folder and an empty HOME, in 126 minutes. It rebuilt release 1.3's
+DEF (f1fdf9ea...) and the ECO's (a7ffb170...), and the bench's own targets
+ran beside the sign-off. From its sign-off report:
+
+::
+
+  PASS  frozen       10 of 10 items passed, 288 s
+  PASS  equiv        6 of 6 items passed, 2553 s
+  PASS  slack        63 of 63 items passed, 2615 s
+  PASS  gatesim      24 of 24 items passed, 4663 s
+  PASS  drc          3 of 3 items passed, 5158 s
+  PASS  rtl          7 of 7 items passed, 5281 s
+  PASS  mutants      2 of 2 items passed, 5376 s
+  PASS  clocks       27 of 27 items passed, 6695 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS trg14: 31 passed; not applicable: antenna, levels, faults
+
+- frozen: cells added, removed, resized and moved 0, nets rerouted 37;
+  base layers, pins, pin order, outline, V7, M8, V8, M9, V9 and Pad
+  unchanged.
+- Setup +8.43 ps (func and capture SS), hold +4.6 ps (FF), clock slew 31.3
+  ps, power 154.97 mW, standard cells 15,384.9 um2, IR 1.33% (VDD) and
+  1.36% (VSS), all as release 1.3's R17.
+- Coverage 99.44% of lines and 99.10% of branches; mutants 30 of 30 and 20
+  of 20 control, where R17 left one of each alive.
+
+Own checks in R20:
+
+::
+
+  PASS  scan_flush: 32 chains, 16498 flops and 2 lockup latches, lengths 512 to 519
+  PASS  reset_xcheck: 9778 samples of 8 control outputs in 4 phases, none unknown
+  PASS  netlist_checks: scan flush, reset, capture without delays and at SS and FF, and layout report
+  OPEN  layout_report final: 49 checks, listed misses open: inverters 16583 (limit 10000)
+  PASS  view_checks: Liberty at SS FF in func shift, and LEF
+  PASS  power_groups: 220662 instances, groups within 0.5% of the sign-off total
+  PASS  same_lef: SIZE 273.078 x 183.6 um and 1059 pins equal in views/1.3/trg.lef and build/trg14/views/trg.lef
+  PASS  bench14_release: replay fails on release 1.3's RTL
+  PASS  bench14_mutants: 4 mutants killed
+
+Power by group equals release 1.3's: the memories' table power is 57.0 mW
+(crossing 30.3, history 13.2, ingress 4.9, rebuilder 0.0, retry 8.5). The
+congestion map of the ECO's global route shows no gcell over capacity.
+Release 1.4 is signed off.
+
 Not run or open
 ---------------
 
-- The sign-off's design check counts 13 bench runs against the limit of 12
-  (S3), since record_pairs is a run of its own. It must become a part of an
-  existing run; the row stands in ``signoff/pending``.
-- S2 and S3 together, on E3 with the bench patch in S3: setup +8.4 ps and
-  hold +4.6 ps over every mode and corner (as release 1.3's R17), cell area
-  15,385 um2, power 154.97 mW at the workload, clocks 27 of 27, sdc,
-  constrained and exceptions passed, IR passed, coverage passed, mutants
-  passed (2 of 2 items). The goals check errored in both, since each run
-  measured only half of the goals' figures; together they meet both goals.
-- The sign-off's mutant sample on release 1.4 still leaves the rebuilder's
-  control mutant 99 alive (``trg_rebuilder.sv`` line 211, ``position_placed``
-  stuck at 0 after ``pos == queue_count + 1``). The bench's record_pairs
-  kills the mutant of ``tests/cases/mutants14/rebuilder_placed.patch``,
-  which is at line 213, so it does not test the sample's mutant. OCC A's
-  window mutant is no longer reported.
-- gatesim failed on the final netlist's registers run from every start: the
-  new test-mode capture reads scan_out outside shift, which the netlist's
-  scan chains drive. The row stands in ``signoff/pending``.
-- In S3 the bench check failed one of 19 items: the registers run's capture
-  in test mode clocks scan_clk at 60 ns, while the design file gives scan_clk
-  no period. Coverage passed (3 of 3).
-- record_pairs kills the rebuilder's mutant by comparing the block with
-  itself (each TLP must leave in the same link cycle with and without
-  dictionary writes), not by a bound of the specification.
+- The ECO changes the masks of M1 to M7 and V1 to V6 (13), since the
+  router lays a net whose pins changed again as a whole (E3, E4).
+- The inverters (16,583) stay a listed miss, which a metal-only ECO cannot
+  change.
+- The pair-rate check counts from the third TLP of a burst. The first two
+  leave one a link cycle on the RTL, and the specification gives no rate for
+  the start of a burst, so that start is taken from the RTL. At one of the
+  eight core_clk phases only the last TLP misses on mutant 99, so the margin
+  of the kill is thin there.
+- The record-pair check compares the block with itself (each TLP must leave
+  in the same link cycle with and without dictionary writes).
+- scan_clk runs at 10 ns through the registers run outside test mode, so
+  that the sign-off reads the stated period; the capture pulses themselves
+  stand 50 ns apart. The registers run takes about 40 s on the final
+  netlist, against 17.6 s before.
 - The bench does not check an expiry in the cycle of a link reset, a Nak
   after the expiry and before the first replayed beat, or an Ack after the
   expiry with TX idle. In the last case the replay starts in the cycle after
   the expiry and ran with TLPs that the Ack had purged, in a simulation of
-  the bench's author; this is release 1.0's retry logic, and the interface
-  table now gives the Ack row only for a replay that waits behind a TLP.
+  the bench's first version; this is release 1.0's retry logic, and the
+  interface table gives the Ack row only for a replay that waits behind a
+  TLP.
 - The text says the timer is held during a replay; the RTL restarts it from
   zero when the replay ends.
-
-- The sign-off of release 1.4 has not run in full. S1 (``--only
-  frozen,equiv,rtl,lock`` on E3) passed all four: base layers, pins, pin
-  order, outline and V7, M8, V8, M9, V9 and Pad unchanged, cells added,
-  removed, resized and moved 0, nets rerouted 37. S2 (layout and timing, on
-  E3 before the bench patch) passed rebuilt, placement, size, structure,
-  grid, crossings, lvs, electrical, parasitics, slack (63 of 63), corners,
-  macros, routing and drc; power and ir could not run, since the workload
-  run on the final netlist read ID 0x54524703 against the old bench's
-  0x54524702, which also shows the ECO's ID on the routed netlist.
-- The new register was not yet taken through the scan flush, the reset and
-  capture simulations or the layout report; these are the steps of ``make
-  release-1.4`` after the sign-off.
 - The plan's covers of the changed registers rest on random simulation with
-  three check seeds; only the sign-off's ``equiv`` and ``rtl`` prove them.
-- Remaining spares after the ECO, the old DEF hashes at head and the clean
-  run of ``make release-1.4`` are not done.
+  three check seeds; the sign-off's ``equiv`` and ``rtl`` prove the result.
+- The layout report's failure for a scan enable without a setup arc has no
+  case of its own.
+- CI has not run with release 1.4's steps. From the step times above, it
+  is estimated at about 43 minutes against its 45.

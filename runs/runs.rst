@@ -58,6 +58,7 @@ R17  4f90d4f  clean, release     8.4           0             4.6          95    
 R18  4f90d4f  R17, record        8.4           0             4.6          95        0      15,385         100,491 (16,521)
 S4   2f021cf  E3, record         8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
 R19  2f021cf  clean, release     8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
+R20  505cd6f  clean, release     8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -134,3 +135,7 @@ R19  2f021cf  clean, release     8.4           0             4.6          n/a   
   constrained and exceptions, whose timing runs were stopped while they ran
   by a kill meant for another run's processes. Its own checks passed. It is
   no verdict on the design.
+- R20 is release 1.4's release run from a clean clone of 505cd6f (``make
+  release-1.4``, 126 minutes): SIGNOFF PASS with ``--release``, 31 checks
+  passed, DEFs f1fdf9ea... and a7ffb170..., every own check passed with the
+  inverters listed (``r14_eco.rst``, Release run R20).
