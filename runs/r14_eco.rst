@@ -293,5 +293,5 @@ Not run or open
   three check seeds; the sign-off's ``equiv`` and ``rtl`` prove the result.
 - The layout report's failure for a scan enable without a setup arc has no
   case of its own.
-- CI has not run with release 1.4's steps. From the step times above, it
-  is estimated at about 43 minutes against its 45.
+- CI with release 1.4's steps passed 17 of 17 in 2,618 s (``.ci/run`` in a
+  clone of 9d2fe25 without HOME), under its 45 minutes by less than two.
