@@ -242,8 +242,9 @@ asynchronously and released inside the block through its domain's
 synchronizer in two edges, so each domain's clock must run when its reset is
 released. No reset needs a clock while it is asserted.
 
-- Any one reset may be applied alone at any time, except link_rst_n. A core
-  reset alone starts a flush handshake: the link side finishes the TLP on TX,
+- Any one reset may be applied alone at any time, except link_rst_n.
+  apb_rst_n is applied only while core_clk and link_clk run. A core reset
+  alone starts a flush handshake: the link side finishes the TLP on TX,
   drops its queued descriptors and clears its side of the crossing, and the
   core side holds its writer and respacer cleared until the acknowledge. An
   APB access to a domain in reset ends with apb_pslverr.

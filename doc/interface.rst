@@ -84,7 +84,8 @@ beat and its marks hold. ``tx_valid`` does not wait for ``tx_ready``.
 - Lanes that carry no framed TLP DW are zero.
 - A replay never cuts a TLP. It starts after the last new TLP on TX has
   ended. Its first beat has the lanes before the first replayed token set to
-  zero and unmarked. New TLPs resume after the replay.
+  zero and unmarked. New TLPs resume from the beat after the replay's last
+  beat.
 - ``tx_valid`` is low while the link domain is in reset. It falls at once
   when link_rst_n is asserted, and a beat on TX at that moment is lost.
 
@@ -98,11 +99,13 @@ DLLP is registered at the first link_clk edge and acted on at the second:
 - an UpdateFC sets the credit limits used by picks from the cycle after that
   second edge
 - an Ack or Nak is accepted when its sequence number lies between the last
-  purged TLP and the last TLP sent, both included, modulo 4096. Any other
-  Ack or Nak is discarded, with no purge, no replay and no change to the
-  replay timer, and in release 1.1 it sets LINK_ERR[2] (DL_PROTOCOL)
+  purged TLP and the last TLP sent, both included, modulo 4096. A TLP counts
+  as sent once its token is on TX, before ``tx_ready`` takes it. A TLP that is
+  picked but not yet on TX does not. Any other Ack or Nak is discarded, with
+  no purge, no replay and no change to the replay timer, and in release 1.1 it
+  sets LINK_ERR[2] (DL_PROTOCOL)
 - a DLLP with a bad CRC, or of an unknown type, is dropped and sets its bit
-  in LINK_ERR
+  in LINK_ERR. A DLLP with a bad CRC sets DLLP_CRC alone, whatever its type
 
 Replay timer timeout
 --------------------
@@ -117,7 +120,10 @@ From release 1.4 the block reports it in LINK_ERR[3] (REPLAY_TIMER):
   purges a TLP. In that cycle the retry buffer commits to a replay, and
   LINK_ERR[3] reads 1 from the next link cycle on. The bit is therefore set
   before the replay's first beat is on TX and before REPLAY_COUNT counts
-  the replay, which can come later when a new TLP is under way on TX.
+  the replay, which can come later when a new TLP is under way on TX. A new
+  beat is stored when it is loaded into the TX register, so the timer also
+  counts while ``tx_ready`` holds it, and a replay stops running for the
+  timer when its last beat is loaded.
 - A replay that a Nak starts does not set the bit. A Nak acted on in the
   cycle in which the timer expires does not keep it from being set.
 - Once set the bit stays set, also when an Ack purges every stored TLP
@@ -156,13 +162,13 @@ with ``apb_pready``.
      - 0
      - pslverr
    * - core or link register
-     - about 3
+     - 3
      - OK
    * - core or link register right after another access to the same domain
      - up to 2 more
      - OK
    * - write to CREDIT_P, CREDIT_NP or CREDIT_CPL while LINK_CTRL.ENABLE is 1
-     - about 3
+     - 3
      - pslverr
 
 An access that ends at once with ``apb_pslverr`` starts no handshake and has
@@ -170,7 +176,7 @@ no effect. A core or link access is handed to its domain by a request and
 acknowledge handshake. The request crosses into the domain through two
 flops, the domain performs the access and acknowledges in its next cycle, and
 the acknowledge crosses back through two apb_clk flops, so the access takes
-about 3 wait states with the domain clock at its nominal rate. The
+3 wait states with the domain clock at its rated frequency. The
 acknowledge of one access must fall before the next request to the same
 domain is raised, which can add up to 2 wait states to an access that follows
 at once. A domain whose clock stops while it is out of reset makes an access
@@ -190,11 +196,11 @@ reset view.
   domain ends at once with ``apb_pslverr``, and the domain's bit in
   IRQ_STATUS reads 0.
 - An access that is pending when its domain enters reset ends with
-  ``apb_pslverr`` and read data 0, with ``apb_pready`` at the second apb_clk
-  edge after the reset port falls. If its acknowledge had already crossed
-  into apb_clk at the edge that first saw the reset, it completes normally
-  instead. A write that reached the domain before its reset is undone by that
-  reset.
+  ``apb_pslverr`` and read data 0, with ``apb_pready`` high from the second
+  apb_clk edge after the reset port falls, so that the access ends at the
+  third. If its acknowledge had already crossed into apb_clk at the edge that
+  first saw the reset, it completes normally instead. A write that reached the
+  domain before its reset is undone by that reset.
 - A request raised before a domain reset is never seen by the domain after
   that reset.
 - After the view clears, the first access to the domain behaves normally and
@@ -351,18 +357,24 @@ says otherwise.
    * - link reset with LINK_ERR[3] set
      - the bit is cleared with the other link registers (release 1.4)
    * - Nak naming the last purged TLP
-     - every unpurged TLP is replayed
+     - every unpurged TLP is replayed. With none unpurged, no replay starts and
+       REPLAY_COUNT keeps its value
    * - Ack during a replay
      - the purge goes on as usual (one group of 8 beats a cycle), and the
        replay runs to its end
    * - Nak during a replay
      - the replay restarts from the first unpurged TLP once the TLP being
        replayed has ended on TX, and REPLAY_COUNT counts it
+   * - Nak acted on after a replay is committed and before its first beat is
+       on TX
+     - the replay may restart before any beat is sent, and REPLAY_COUNT then
+       counts one or two replays
    * - replay timeout during a replay
      - none, because the timer is held while a replay runs
    * - Nak or timeout while a new TLP is under way on TX
      - the replay starts after that TLP ends
-   * - retry buffer holding 232 beats or more
+   * - retry buffer holding 232 beats or more, counted from the first beat of
+       the group of 8 beats that holds the first unpurged TLP
      - no new TLP starts, and the TLPs under way end
 
 .. list-table:: Resets and ports

@@ -145,8 +145,8 @@ when any of these holds. CORE_ERR.FORMAT is then set.
   or 1 (fill).
 - HSRC = 3, CLS = 3, or DWR = 1 with HSRC != 0.
 - POP != 0 and PLEN is 0 or above 128.
-- POP = 3 and CDIST < PLEN + 64, or bits ``[31:19]`` of its descriptor are
-  not zero.
+- POP = 3, and CDIST < PLEN + 64 or bits ``[31:19]`` of its descriptor are
+  not zero. A literal or fill ignores descriptor bits ``[31:8]``.
 - CLS = NP and the TLP is longer than 12 DW (header and payload).
 
 A skipped record of LEN 1 advances one DW. Records take effect strictly in
@@ -432,8 +432,9 @@ body[31:24]  DLLP               fields
 other        (unexpected)       dropped, LINK_ERR.DLLP_TYPE set
 ===========  =================  ============================================
 
-The DLLP is registered at the port and decoded in the next cycle, so an
-UpdateFC changes the credit limit at the second link edge after it arrives.
+Bits of the body that the table does not name are ignored. The DLLP is
+registered at the port and decoded in the next cycle, so an UpdateFC changes
+the credit limit at the second link edge after it arrives.
 
 Scheduler
 ~~~~~~~~~
@@ -474,11 +475,12 @@ ignores its UpdateFC. Otherwise an UpdateFC replaces both limits.
 
 A TLP needing H header and D data credits passes when
 ``(limit - (consumed + need)) mod 2^w <= 2^(w-1)`` for both fields (w is 8 or
-12), and its pick adds H and D to the consumed counts. Consumed counts are
-cleared by a link reset and kept through a flush. The compare is modulo the
-field width, so counters may wrap, and it stays correct while the partner
-never grants more than half the range ahead of the consumed count. Scaled
-flow control is not supported.
+12), and its pick adds H and D to the consumed counts. Picks of a class with
+INFINITE set still add to its consumed counts. Consumed counts are cleared by
+a link reset and kept through a flush. The compare is modulo the field width,
+so counters may wrap, and it stays correct while the partner never grants
+more than half the range ahead of the consumed count. Scaled flow control is
+not supported.
 
 Ordering
 ^^^^^^^^
@@ -702,9 +704,10 @@ Each staging region is freed in write order, so a TLP that cannot leave holds
 the space behind it.
 
 - NP descriptors held for credit fill the NP queue (8), the NP stage (2) and
-  the NP FIFO (4 entries of 2), about 18 in all, or fewer when long NP TLPs
-  fill the 64-word region first. The writer then stalls on the next NP TLP,
-  and everything behind it in record order waits.
+  the NP FIFO (4 entries of 2), 14 to 18 in all (a FIFO entry holds two NP
+  descriptors only when both were written in one core cycle), or fewer when
+  long NP TLPs fill the 64-word region first. The writer then stalls on the
+  next NP TLP, and everything behind it in record order waits.
 - A Cpl held without credit keeps the P/Cpl space of every TLP written after
   it. About six 512-byte posted TLPs past it fill the region and stall the
   writer.
