@@ -10,7 +10,9 @@ set_case_analysis 1 [get_ports test_mode]
 # The layout report bounds the arrivals of scan_en and test_mode instead.
 set_case_analysis 1 [get_ports scan_en]
 
-# The functional clocks are held during shift, so the unscanned OCC flops keep their state.
+# core_clk and link_clk run through shift, but every clock mux then passes scan_clk, so they reach only the
+# OCC flops and gate latches off the chains. Those paths are the same in capture, where they are timed at
+# the functional periods, so the ports are held here and scan_clk is the shift analysis's only clock.
 set_case_analysis 0 [get_ports {core_clk link_clk}]
 
 # SCAN CLOCK

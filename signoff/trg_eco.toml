@@ -77,7 +77,9 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "rx_data[48]", "rx_data[49]", "rx_data[5*]", "rx_data[6*]"]
+names = ["apb_paddr[0]", "apb_paddr[1]",
+  "rx_data[48]", "rx_data[49]", "rx_data[50]", "rx_data[51]", "rx_data[52]", "rx_data[53]", "rx_data[54]", "rx_data[55]",
+  "rx_data[56]", "rx_data[57]", "rx_data[58]", "rx_data[59]", "rx_data[60]", "rx_data[61]", "rx_data[62]", "rx_data[63]"]
 reason = "registers are whole 32-bit words, so the byte offset is not decoded, and a DLLP fills rx_data[47:0] with the upper 16 bits unused (Ports and registers, Receive sideband)"
 
 # CROSSINGS
