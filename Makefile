@@ -34,6 +34,10 @@ FLOW_FILES = $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(RELEASE_FLOW_FILES)
 
 include tools/tools.mk
 include tools/netsim.mk
+
+# Targets of the layout report that stay missed after their attempts, from the release's rows in
+# signoff/pending
+REPORT_MISSES ?= $(shell sed -n 's/^release_$(RELEASE):layout_report:\([a-z_]*\) .*/\1/p' signoff/pending)
 .DEFAULT_GOAL := all
 
 # The platform's own list of barred cells is replaced, so it goes on the command line.
@@ -115,9 +119,12 @@ timing:
 	done
 
 # CHECKS
+# A release's listed misses among these checks print OPEN, from its rows in signoff/pending.
+TARGET_MISSES ?= $(shell sed -n 's/^release_$(RELEASE):check_targets:\([a-z_/]*\) .*/\1/p' signoff/pending)
+
 check-floorplan: $(RESULTS)/2_floorplan.odb
 	python3 scripts/check_targets.py floorplan --def $(BUILD)/floorplan.def --lef $(LEF_FILES) \
-	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl
+	  --config $(FLOW_CONFIG) --pdn flow/pdn.tcl $(if $(TARGET_MISSES),--misses $(TARGET_MISSES))
 
 check-scan: $(RESULTS)/3_place.odb
 	python3 scripts/check_targets.py placed --def $(BUILD)/placed.def --lef $(LEF_FILES) \
@@ -415,6 +422,20 @@ release-1.3:
 	  $(MAKE) --no-print-directory RELEASE=1.3 congestion || grep -q '^release_1.3:congestion:overflow ' signoff/pending \
 	    || status=1; \
 	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg13/views/trg.lef || status=1; \
+	  exit $$status
+
+# RELEASE 1.5
+# As release 1.3's, on release 1.5's settings, configuration and build folder, with the bench's runs of
+# release 1.5 beside the sign-off.
+.PHONY: release-1.5
+release-1.5:
+	$(MAKE) --no-print-directory RELEASE=1.5 signoff; status=$$?; \
+	  $(MAKE) --no-print-directory RELEASE=1.5 power-groups POWER_TABLE=build/signoff/trg15/power/instances.tsv || status=1; \
+	  $(MAKE) --no-print-directory RELEASE=1.5 congestion || grep -q '^release_1.5:congestion:overflow ' signoff/pending \
+	    || status=1; \
+	  python3 scripts/check_views.py same-lef --lef views/trg.lef --other build/trg15/views/trg.lef || status=1; \
+	  $(MAKE) --no-print-directory -k RELEASE=1.5 check-floorplan bench15 bench15-release bench15-four-state bench15-fill \
+	    || status=1; \
 	  exit $$status
 
 # Standard-cell area by class in the final DEF, counted as the sign-off counts cell area: taps, fill and

@@ -76,10 +76,10 @@ Sizing
 ------
 
 The transmit port carries one 64-byte beat per link cycle (512 Gb/s, enough
-for 32 GT/s x16). The goal is full rate for TLPs of 32 bytes or more, and the
-throughput limit of the specification is a link fill of at least 98% for
-40-byte framed TLPs at 1.8:1 compression (link fill is framed TLP DWs over 16
-x link cycles). The input port brings 32 bytes a core cycle, 36 GB/s, against
+for 32 GT/s x16). The throughput limit of the specification is full rate for TLPs of 32 bytes
+or more (header and payload): a link fill of at least 98% for every such TLP
+size at 1.8:1 compression or better, with fill and copy payloads. Link fill
+is framed TLP DWs over 16 x link cycles. The input port brings 32 bytes a core cycle, 36 GB/s, against
 64 GB/s out, so full rate needs 64 / 36 = 1.78:1 compression or better. At
 exactly 1.8:1 the input runs at 98.8% of its port rate.
 
@@ -725,8 +725,10 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect 3:2, longer west to east, sized for a
-utilization of 56% (standard cells and macros over the core area) at the
-floorplan, a limit of the specification set by die cost. The macro area
+utilization of 56% at the floorplan, a limit of the specification set by die
+cost. Utilization is the area of the standard cells and macros placed at the
+floorplan over the core area. The scan swap runs before placement, so scan
+flops count at their own size. The macro area
 comes from the LEF sizes.
 
 ======================  =====  ===============  ===============  ==========
@@ -741,7 +743,8 @@ total                   24                                       14,254.4
 ======================  =====  ===============  ===============  ==========
 
 The standard-cell area is the sum of the LEF areas of the cells in the
-synthesized netlist, and the first synthesis fixes the outline.
+synthesized netlist, each flop counted as its scan twin, and the first
+synthesis fixes the outline.
 ``flow/floorplan.py`` computes it as follows.
 
 1. core area = (cell area + 14,254.4 um2) / 0.56

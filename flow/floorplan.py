@@ -217,7 +217,10 @@ def main():
     if unknown:
         sys.exit(f"floorplan: no LEF size for {', '.join(unknown[:5])}")
     macro_area = sum(sizes[kind][0] * sizes[kind][1] * count for kind, count in COUNTS.items())
-    cell_area = sum(sizes[name][0] * sizes[name][1] * count for name, count in masters.items() if name not in COUNTS)
+    # Every flop is swapped for its scan twin before placement, so it is sized as that twin.
+    placed = {name: re.sub(r"^DFF([HL])QNx(\d)_", r"SDF\1x\2_", name) for name in masters if name not in COUNTS}
+    placed = {name: twin if twin in sizes else name for name, twin in placed.items()}
+    cell_area = sum(sizes[placed[name]][0] * sizes[placed[name]][1] * masters[name] for name in placed)
 
     # OUTLINE
     if args.outline:

@@ -130,12 +130,20 @@ def make_settings(path):
 
 
 class Report:
-    def __init__(self, inner=False):
+    def __init__(self, inner=False, misses=()):
         self.failures = []
         self.passes = []
+        self.missed = []
         self.inner = inner          # a case of the self-test, whose lines are only its evidence
+        self.misses = set(misses)   # listed misses, with their rows in signoff/pending
 
     def check(self, name, problems, figure=""):
+        if name in self.misses:
+            if problems:
+                self.missed.append(name)
+                print(f"OPEN  {name}: {'; '.join(problems[:5])} (listed miss)")
+                return
+            problems = [f"met, but listed as a miss: {figure}"]
         if problems:
             self.failures.append(name)
             shown = "; ".join(problems[:5]) + (f"; and {len(problems) - 5} more" if len(problems) > 5 else "")
@@ -219,9 +227,7 @@ def check_utilization(design, sizes, report):
     for master, *_ in design.components.values():
         if master.startswith("TAPCELL"):
             continue
-        # The outline was fixed before the scan swap, so scan flops count as their functional twins.
-        twin = re.sub(r"^SDF([HL])x(\d)", r"DFF\1QNx\2", master)
-        width, height = sizes.get(twin, sizes[master])
+        width, height = sizes[master]
         area += width * height
     share = area / ((core[2] - core[0]) * (core[3] - core[1]))
     problems = [] if abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE else [f"{100 * share:.1f}% of the core"]
@@ -488,7 +494,7 @@ def run_selftest(args):
             continue
         report = Report(inner=True)
         arguments = argparse.Namespace(def_file=str(case), lef=args.lef, config=args.config, pdn=args.pdn, overrides=overrides)
-        run_placed(arguments, report)
+        (run_floorplan if case.name.startswith("floorplan_") else run_placed)(arguments, report)
         expected = wanted.group(2).split()
         if wanted.group(1) == "fails":
             good = all(any(name == failure or failure.startswith(name + "/") for failure in report.failures) for name in expected)
@@ -508,6 +514,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--pdn", required=True)
+    parser.add_argument("--misses", nargs="*", default=[], help="checks listed as misses")
     args = parser.parse_args()
     if args.stage == "selftest":
         return run_selftest(args)
@@ -515,9 +522,10 @@ def main():
         if not path or not Path(path).exists():
             print(f"FAIL  input missing: {path}")
             return 1
-    report = Report()
+    report = Report(misses=args.misses)
     (run_floorplan if args.stage == "floorplan" else run_placed)(args, report)
-    print(f"{len(report.passes)} passed, {len(report.failures)} failed")
+    print(f"{len(report.passes)} passed, {len(report.failures)} failed"
+          + (f", {len(report.missed)} listed misses open" if report.missed else ""))
     return 1 if report.failures else 0
 
 

@@ -435,7 +435,7 @@ if {[catch {
     dict set count $class 0
   }
   set placed_area 0.0
-  set planned_area 0.0
+  set design_area 0.0
   set standard 0
   set slvt 0
   set hold_area 0.0
@@ -465,15 +465,9 @@ if {[catch {
     if {$class ne "fill"} {
       set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
       set placed_area [expr {$placed_area + $area}]
-
-      # The outline is sized before the scan swap, so the target counts each scan flop as its functional twin.
-      if {[regexp {^SDF([HL])x(\d)_(.*)$} [$master getName] -> edge drive rest]} {
-        set twin [[ord::get_db] findMaster DFF${edge}QNx${drive}_$rest]
-        if {$twin ne "NULL"} {
-          set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
-        }
+      if {$class ne "taps"} {
+        set design_area [expr {$design_area + $area}]
       }
-      set planned_area [expr {$planned_area + $area}]
     }
     if {$class ni {macros taps fill}} {
       incr standard
@@ -489,7 +483,7 @@ if {[catch {
     exit 1
   }
   set utilization [expr {100.0 * $placed_area / $core_area}]
-  set planned [expr {100.0 * $planned_area / $core_area}]
+  set starting [expr {100.0 * $design_area / $core_area}]
   set slvt_share [expr {100.0 * $slvt / $standard}]
 
   puts "INSTANCES AFTER $stage"
@@ -503,10 +497,11 @@ if {[catch {
   puts "LIMITS"
   set verdict [judge "SLVT share" [expr {$slvt_share <= $slvt_limit}] [format "%.1f%%" $slvt_share]]
   puts [format "  %-34s %8.1f %%  at most %.0f       %s" "SLVT share of $standard cells" $slvt_share $slvt_limit $verdict]
+  # Starting utilization: the cells and macros placed at the floorplan, scan flops, spares and gates included
   if {$stage eq "floorplan"} {
-    set ok [expr {abs($planned - $utilization_target) <= $utilization_tolerance}]
-    set verdict [judge utilization $ok [format "%.1f%%" $planned]]
-    puts [format "  %-34s %8.1f %%  %.0f +- %.0f       %s" "utilization, scan flops unswapped" $planned \
+    set ok [expr {abs($starting - $utilization_target) <= $utilization_tolerance}]
+    set verdict [judge_target utilization $ok [format "%.1f%%" $starting]]
+    puts [format "  %-34s %8.1f %%  %.0f +- %.0f       %s" "utilization, cells and macros" $starting \
       $utilization_target $utilization_tolerance $verdict]
   }
   puts [format "  %-34s %8.1f %%  (cells, taps and macros)" "utilization of the core" $utilization]
