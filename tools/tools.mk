@@ -19,6 +19,11 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE) PNR_TOOL=laypnr SKIP_REPORT_METRICS=1 P
 ifneq ($(AREA_RECOVERY),)
 ORFS_TOOL_VARS += PRE_GLOBAL_PLACE_TCL=$(CURDIR)/tools/area_recovery.tcl
 endif
+# Where a release sets CLOSE_REACHABLE, setup repair from the clock tree on does not stop at the worst
+# end of a clock that stays missed, but closes the other ends too (set_opt_config -close_reachable).
+ifneq ($(CLOSE_REACHABLE),)
+ORFS_TOOL_VARS += PRE_CTS_TOOL_TCL=$(CURDIR)/tools/close_reachable.tcl
+endif
 PNR_RUN = $(PNR_EXE) -exit -no_splash -threads $(NUM_CORES)
 
 # EQUIVALENCE
