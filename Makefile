@@ -179,7 +179,7 @@ final: $(BUILD)/final.def
 
 $(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
 	$(call stamp,$< flow/pre_cts.tcl flow/post_cts.tcl flow/scan_restitch.tcl flow/clock_root.tcl flow/config.mk \
-	  $(FLOW_FILES) $(SDC_FILES),$(DONT_USE))
+	  $(FLOW_FILES) $(SDC_FILES) $(if $(CLOSE_REACHABLE),tools/close_reachable.tcl),$(DONT_USE) $(CLOSE_REACHABLE))
 
 $(BUILD)/stamps/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$< flow/config.mk $(FLOW_FILES) flow/eco.tcl $(SDC_FILES),$(DONT_USE))

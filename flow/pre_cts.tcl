@@ -61,3 +61,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 948 "$kept port buffers kept."
+
+# TOOL SETTINGS
+# A release may add the layout tool's own repair settings from the tree on (tools/).
+if {[info exists ::env(PRE_CTS_TOOL_TCL)]} {
+  source $::env(PRE_CTS_TOOL_TCL)
+}
