@@ -417,8 +417,11 @@ DLLP receiver
 
 Each cycle with ``rx_valid`` high carries one DLLP in ``rx_data[47:0]``, the
 DLLP body in ``[31:0]`` and its CRC in ``[47:32]``. ``[63:48]`` is ignored.
-The CRC is CRC-16 with polynomial 0x100B, initial value 0xFFFF, over the body
-most significant bit first, inverted. A DLLP with a bad CRC is dropped and
+The CRC is the DLLP CRC of the PCI Express Base Specification, Revision 6.0
+(Data Link Layer Packets): polynomial 0x100B, initial value 0xFFFF, over the
+four body bytes from ``[31:24]`` on, bit 0 of each byte first. The remainder
+is inverted and its bytes are bit-reversed into ``[47:32]`` as the
+standard's Table 3-7 maps them. A DLLP with a bad CRC is dropped and
 sets LINK_ERR.DLLP_CRC.
 
 ===========  =================  ============================================
@@ -536,9 +539,13 @@ DW. Its framed length in DW is FLEN = h + PLEN + 2, where h is 3 or 4.
 
 Token: ``{8'hF0, 1'b0, FLEN[10:0], SEQ[11:0]}``.
 
-LCRC: CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF, over the
-DW ``{20'h0, SEQ}`` and then each TLP DW, each DW fed most significant bit
-first. The LCRC DW is the final remainder inverted. ``model/trg_model.py``
+LCRC: the LCRC of the PCI Express Base Specification, Revision 6.0 (LCRC,
+Sequence Number, and Retry Management). It uses polynomial 0x04C11DB7 and
+initial value 0xFFFFFFFF over the 16-bit sequence field ``{4'h0, SEQ}`` and
+then the TLP bytes, byte 0 of a DW being ``[31:24]``, bit 0 of each byte
+first. The LCRC DW is the remainder inverted with the bits of each byte
+reversed (the standard's Table 3-8). A posted write with header 40000001
+0000000F 00001000, payload 12345678 and SEQ 0 has LCRC FCFCD123. ``model/trg_model.py``
 gives the reference function.
 
 Framed TLPs are packed back to back on the 16 DW lanes of ``tx_data``
@@ -1455,6 +1462,28 @@ The 40 gates and their buffers are clocked in every cycle and add about
 1 mW and 15 um2. The estimate is therefore about 156 mW at the workload,
 against the goal of 211 mW, and 15,360 um2 of standard cells, against
 15,400 um2.
+
+Release 1.5 layout
+------------------
+
+Release 1.5 mends four faults of release 1.4's RTL, each in a patch of its
+own in ``release/1.5/``, applied to the copy of release 1.4's RTL: the LCRC
+and the DLLP CRC as Framer and DLLP receiver define them
+(``lcrc.patch``), credit limits loaded before the first pick after
+LINK_CTRL.ENABLE rises (``credit_load.patch``), a payload chunk dropped in a
+flush only with its record (``flush_drop.patch``), and a replay that starts
+behind a new TLP only once that TLP has left on TX (``replay_start.patch``).
+The block is laid out anew on release 1.3's settings in release 1.0's
+outline and pins, so its LEF equals release 1.0's. The settings stand in
+``release/1.5/``, the build in ``build/trg15`` and the sign-off
+configuration in ``signoff/trg15.toml``.
+
+- The freed total of the P/Cpl region is summed after a Cpl beside the ring
+  distance (``freed_timing.patch``), from the freed total less the ring
+  offset, so that the Cpl list's read and two adders no longer lie in series
+  before ``freed_total``. Its function is unchanged.
+- The setup repairs from the tree on close every end within reach when a
+  clock's worst end stays missed (``CLOSE_REACHABLE``, ``tools/README.rst``).
 
 RTL freeze
 ----------
