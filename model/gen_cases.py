@@ -464,8 +464,7 @@ def run_backpressure():
     capture.write()
 
 
-def run_credits():
-    capture = Capture("credits", seed=33)
+def credits_records(capture):
     rng = capture.rng
     tags = [0, 0, 0]
 
@@ -514,6 +513,11 @@ def run_credits():
     for _ in range(20):
         capture.tlp(m.CPL, cpld(next_tag(m.CPL), 16), random_payload(rng, 4))
     capture.end_capture()
+
+
+def run_credits():
+    capture = Capture("credits", seed=33)
+    credits_records(capture)
     capture.write()
 
 
@@ -556,8 +560,7 @@ def run_ordering():
     capture.write()
 
 
-def run_replay():
-    capture = Capture("replay", seed=55)
+def replay_records(capture):
     rng = capture.rng
     state = None
     for n in range(7):
@@ -574,11 +577,15 @@ def run_replay():
                 state = random_traffic(capture, rng, 1, weights=(5, 1, 3), max_payload=24, state=state)
         capture.end_capture()
         capture.info[INFO_MARKS + n] = capture.beat()
+
+
+def run_replay():
+    capture = Capture("replay", seed=55)
+    replay_records(capture)
     capture.write()
 
 
-def run_core_reset():
-    capture = Capture("core_reset", seed=66)
+def core_reset_records(capture):
     rng = capture.rng
 
     # before the reset: requests and completions held for credit, then long writes
@@ -596,11 +603,15 @@ def run_core_reset():
     # after the reset: a new capture from empty state
     random_traffic(capture, rng, 240, max_payload=48, ts=lambda r: r.choice([0, 1, 2]))
     capture.end_capture()
+
+
+def run_core_reset():
+    capture = Capture("core_reset", seed=66)
+    core_reset_records(capture)
     capture.write()
 
 
-def run_link_reset():
-    capture = Capture("link_reset", seed=77)
+def link_reset_records(capture):
     rng = capture.rng
 
     # dictionary entries and history written early
@@ -653,11 +664,15 @@ def run_link_reset():
     held = [t for t in capture.shadow_tlps[:150] if t.cls == m.NP][:-10]
     capture.info[INFO_MARKS] = len(held)
     capture.info[INFO_MARKS + 1] = sum(m.data_credits(t.plen) for t in held)
+
+
+def run_link_reset():
+    capture = Capture("link_reset", seed=77)
+    link_reset_records(capture)
     capture.write()
 
 
-def run_registers():
-    capture = Capture("registers", seed=88)
+def registers_records(capture):
     rng = capture.rng
     marks = []
     tag = [0]
@@ -736,6 +751,11 @@ def run_registers():
         capture.info[INFO_MARKS + n] = beat
     capture.info[INFO_MARKS + 40] = len(marks)
     capture.info[INFO_MARKS + 41] = errors
+
+
+def run_registers():
+    capture = Capture("registers", seed=88)
+    registers_records(capture)
     capture.write()
 
 
@@ -1018,6 +1038,139 @@ def run_dictionary_pairs():
     capture.write()
 
 
+# Release 1.5's runs: the capture of release 1.4 with the cases of release 1.5, which registers feeds
+# first and the other runs after it.
+EXAMPLE_FRAME = [0xF0006000, 0x40000001, 0x0000000F, 0x00001000, 0x12345678, 0xFCFCD123]
+FLUSH_BURSTS = 5                      # each with a link reset at its own offset in the bench
+REWRITE_BURSTS = 3                    # then bursts in which every fourth record writes its entry
+HELD_CASES = 2                        # replay by a timeout, then by a Nak
+
+
+def run_registers_lcrc():
+    capture = Capture("registers_lcrc", seed=88)
+
+    # the first TLP after the resets, whose framed DWs are given by the PCIe LCRC
+    record = m.Record(cls=m.P, header=[0x40000001, 0x0000000F, 0x00001000, 0], pop=m.POP_LITERAL, plen=1,
+                      data=[0x12345678])
+    tlp = capture.add(record)
+    assert m.frame(0, tlp.dws) == EXAMPLE_FRAME
+    assert m.dllp_ack(0xFFF) == 0x25A8_00000FFF
+    capture.end_capture(clear_top=False)
+    capture.info[INFO_MARKS + 42] = capture.beat()
+    registers_records(capture)
+    capture.write()
+
+
+def run_credits_enable():
+    capture = Capture("credits_enable", seed=33)
+    credits_records(capture)
+    capture.info[INFO_MARKS + 4] = capture.beat()
+
+    # posted TLPs that wait while LINK_CTRL.ENABLE is 0
+    for n in range(5):
+        capture.tlp(m.P, mwr(0x20_0000 + 64 * n, 0xC0 + n, False), [],
+                    force=lambda r: r.hsrc == m.HSRC_LITERAL and not r.dwr, strict=True)
+    capture.end_capture()
+    capture.info[INFO_MARKS + 5] = capture.beat()
+    capture.write()
+
+
+# Entries 0 to 7 for the bursts, then entries 8 to 11 of every class, which leave the rebuilder's cache
+# holding entries that the bursts do not read.
+def dictionary_writes(capture, address):
+    for idx in range(8):
+        capture.tlp(m.P, mwr(address + 0x1000 * idx, idx, idx % 2 == 0), [], dwr_idx=idx)
+    capture.tlp(m.P, mwr(address + 0x800, 0x28), random_payload(capture.rng, 2), dwr_idx=8)
+    capture.tlp(m.NP, mrd(address + 0x900, 0x29, 3), [], dwr_idx=9)
+    capture.tlp(m.CPL, cpld(0x2A, 8), random_payload(capture.rng, 2), dwr_idx=10)
+    capture.tlp(m.P, mwr(address + 0xB00, 0x2B, False), random_payload(capture.rng, 2), dwr_idx=11)
+
+
+def dictionary_record(capture, idx, tag, payload):
+    header = list(capture.shadow.dictionary[idx])
+    header[1] = (header[1] & ~0xFF00 & m.MASK32) | ((tag & 0xFF) << 8)
+    capture.tlp(m.P, header, payload,
+                force=lambda r: r.hsrc == m.HSRC_DICTIONARY and r.idx == idx and r.pop in (m.POP_NONE, m.POP_LITERAL),
+                strict=True)
+
+
+# 40 records from entries 0 to 7 in turn, odd ones with a literal payload of 1 to 8 DW, which a flush
+# drops, then 10 records from the same entries with a 2-DW literal payload. With rewrite, record 4k
+# writes its entry with a new literal header instead. The dictionary read after each write then comes
+# late, so that the stage writer sees the next payload with no record at its input.
+def flush_burst(capture, tag, rewrite=False):
+    rng = capture.rng
+    for n in range(40):
+        payload = random_payload(rng, rng.randint(1, 8)) if n % 2 else []
+        if rewrite and n % 4 == 0:
+            capture.tlp(m.P, mwr(0x2B_0000 + 0x100 * n, (tag + n) & 0xFF, n % 8 == 0), payload, dwr_idx=n % 8)
+        else:
+            dictionary_record(capture, n % 8, tag + n, payload)
+    capture.end_capture()
+
+
+def flush_tail(capture, tag):
+    for n in range(10):
+        dictionary_record(capture, n % 8, tag + n, random_payload(capture.rng, 2))
+    capture.end_capture()
+
+
+def run_core_reset_flush():
+    capture = Capture("core_reset_flush", seed=66)
+    core_reset_records(capture)
+    capture.info[INFO_MARKS] = capture.beat()
+
+    # long writes, one of which tx_ready holds on TX at the core reset
+    for n in range(4):
+        capture.tlp(m.P, mwr(0x28_0000_0000 + 512 * n, 0x80 + n), random_payload(capture.rng, 128))
+    capture.end_capture()
+    capture.new_segment()
+    capture.info[INFO_MARKS + 1] = capture.beat()
+
+    # decoded while the drain waits for tx_ready
+    dictionary_writes(capture, 0x29_0000)
+    for k in range(4):
+        flush_burst(capture, 0x10 + 0x40 * k, rewrite=k % 2 == 1)
+    capture.info[INFO_MARKS + 2] = capture.beat()
+    flush_tail(capture, 0x40)
+    capture.info[INFO_MARKS + 3] = capture.beat()
+    capture.write()
+
+
+def run_link_reset_flush():
+    capture = Capture("link_reset_flush", seed=77)
+    link_reset_records(capture)
+    capture.info[INFO_MARKS + 2] = capture.beat()
+    dictionary_writes(capture, 0x2A_0000)
+    capture.end_capture()
+    capture.info[INFO_MARKS + 3] = capture.beat()
+    for n in range(FLUSH_BURSTS + REWRITE_BURSTS):
+        flush_burst(capture, 0x10 + 64 * n, rewrite=n >= FLUSH_BURSTS)
+        capture.info[INFO_MARKS + 4 + 2 * n] = capture.beat()
+        flush_tail(capture, 0x38 + 64 * n)
+        capture.info[INFO_MARKS + 5 + 2 * n] = capture.beat()
+    capture.info[INFO_MARKS + 30] = FLUSH_BURSTS + REWRITE_BURSTS
+    capture.write()
+
+
+def run_replay_held():
+    capture = Capture("replay_held", seed=55)
+    replay_records(capture)
+    rng = capture.rng
+
+    # four writes of half a beat each, then a write of one beat that tx_ready holds on TX
+    capture.info[INFO_MARKS + 11] = HELD_CASES
+    for n in range(HELD_CASES):
+        for k in range(4):
+            capture.tlp(m.P, mwr(0x62_0000 + 0x100 * n + 16 * k, 0xD0 + 5 * n + k), random_payload(rng, 2))
+        capture.end_capture()
+        capture.info[INFO_MARKS + 7 + 2 * n] = capture.beat()
+        capture.tlp(m.P, mwr(0x63_0000 + 0x100 * n, 0xD4 + 5 * n, False), random_payload(rng, 8))
+        capture.end_capture()
+        capture.info[INFO_MARKS + 8 + 2 * n] = capture.beat()
+    capture.write()
+
+
 RUNS = {
     "workload": run_workload,
     "backpressure": run_backpressure,
@@ -1032,6 +1185,11 @@ RUNS = {
     "posted_pass": run_posted_pass,
     "cpl_pass": run_cpl_pass,
     "dictionary_pairs": run_dictionary_pairs,
+    "registers_lcrc": run_registers_lcrc,
+    "credits_enable": run_credits_enable,
+    "core_reset_flush": run_core_reset_flush,
+    "link_reset_flush": run_link_reset_flush,
+    "replay_held": run_replay_held,
 }
 
 

@@ -20,47 +20,48 @@ ENDS_PER_BEAT = 2
 
 
 # CRC FUNCTIONS
+# PCI Express LCRC and DLLP CRC. Byte 0 of a DW is bits 31:24, each byte goes in from bit 0, and the
+# complemented remainder is stored with the bits of each byte reversed.
 
-def _crc_table(poly, width):
+def _crc_bytes(crc, data, poly, width):
     top = 1 << (width - 1)
     mask = (1 << width) - 1
-    table = []
-    for byte in range(256):
-        crc = byte << (width - 8)
-        for _ in range(8):
-            crc = ((crc << 1) ^ poly) if crc & top else (crc << 1)
-            crc &= mask
-        table.append(crc)
-    return table
-
-
-_CRC32_TABLE = _crc_table(0x04C11DB7, 32)
-_CRC16_TABLE = _crc_table(0x100B, 16)
-
-
-def crc32_dw(crc, dw):
-    """Feed one DW, most significant bit first, into a CRC-32 remainder."""
-    for shift in (24, 16, 8, 0):
-        byte = (dw >> shift) & 0xFF
-        crc = ((crc << 8) & MASK32) ^ _CRC32_TABLE[((crc >> 24) ^ byte) & 0xFF]
+    for byte in data:
+        for bit in range(8):
+            feedback = bool(crc & top) ^ ((byte >> bit) & 1)
+            crc = ((crc << 1) & mask) ^ (poly if feedback else 0)
     return crc
 
 
+def _dw_bytes(dw):
+    return [(dw >> shift) & 0xFF for shift in (24, 16, 8, 0)]
+
+
+def _reverse_each_byte(value, count):
+    result = 0
+    for k in range(count):
+        byte = (value >> (8 * k)) & 0xFF
+        result |= int(format(byte, "08b")[::-1], 2) << (8 * k)
+    return result
+
+
+def crc32_dw(crc, dw):
+    """Feed one DW, byte 0 first and bit 0 of each byte first, into an LCRC remainder."""
+    return _crc_bytes(crc, _dw_bytes(dw), 0x04C11DB7, 32)
+
+
 def lcrc(seq, tlp_dws):
-    """LCRC DW of a TLP with sequence number seq."""
-    crc = crc32_dw(MASK32, seq & 0xFFF)
+    """LCRC DW of a TLP with sequence number seq, over the 16-bit field {4'b0, seq} and the TLP."""
+    crc = _crc_bytes(MASK32, [(seq >> 8) & 0xF, seq & 0xFF], 0x04C11DB7, 32)
     for dw in tlp_dws:
         crc = crc32_dw(crc, dw)
-    return crc ^ MASK32
+    return _reverse_each_byte(crc ^ MASK32, 4)
 
 
 def dllp_crc(body):
-    """CRC-16 of a 32-bit DLLP body."""
-    crc = 0xFFFF
-    for shift in (24, 16, 8, 0):
-        byte = (body >> shift) & 0xFF
-        crc = ((crc << 8) & 0xFFFF) ^ _CRC16_TABLE[((crc >> 8) ^ byte) & 0xFF]
-    return crc ^ 0xFFFF
+    """CRC field of a 32-bit DLLP body, rx_data[47:32] with byte 0 in [47:40]."""
+    crc = _crc_bytes(0xFFFF, _dw_bytes(body), 0x100B, 16)
+    return _reverse_each_byte(crc ^ 0xFFFF, 2)
 
 
 # DLLPS
