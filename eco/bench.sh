@@ -10,7 +10,7 @@ run=$4
 expect=$5
 mkdir -p "$work"
 models=$(ls tb/models/*.sv)
-bench=$(sed "s#^tb/#$source/tb/#" tb/trg_tb_files.f)
+bench=$(sed "s#^tb/#$source/tb/#" "$source/tb/trg_tb_files.f")
 if ! verilator --binary --timing -Wno-fatal -j 4 --top-module trg_tb -Mdir "$work/obj" -o simv $rtl $models $bench \
     > "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the design file of release 1.1: the patched copies of the RTL and the bench."""
+"""Writes the design file of a patched release: the patched copies of the RTL and the bench."""
 import argparse
 import json
 from pathlib import Path
@@ -13,7 +13,12 @@ arguments = parser.parse_args()
 design = json.loads(Path(arguments.design).read_text())
 source = arguments.source.rstrip("/")
 design["files"] = [f"{source}/{path}" for path in design["files"]]
-design["bench"]["files"] = [f"{source}/{path}" for path in design["bench"]["files"]]
+# The patched bench's own file list, which a release's bench patch may extend
+bench_list = Path(source) / "tb" / "trg_tb_files.f"
+if not bench_list.is_file():
+    raise SystemExit(f"design_json: {bench_list} is missing")
+bench_files = [line.strip() for line in bench_list.read_text().splitlines() if line.strip()]
+design["bench"]["files"] = [f"{source}/{path}" for path in bench_files]
 for path in design["files"] + design["bench"]["files"]:
     if not Path(path).is_file():
         raise SystemExit(f"design_json: {path} is missing")
