@@ -4,10 +4,13 @@ Maturin-TRG interface
 This is what is seen at the ports and registers of ``trg``. The formats of
 the records, frames and DLLPs are in ``doc/spec.rst``, and the port timing
 budgets for the chip top in ``doc/integration.rst``. It describes release
-1.4. Release 1.0 differs only where a line names release 1.1 or 1.4: it
+1.5. Release 1.0 differs only where a line names release 1.1, 1.4 or 1.5: it
 has no LINK_ERR[2] and no LINK_ERR[3], and its ID reads 0x54524701.
 Releases 1.1 to 1.3 have LINK_ERR[2] but no LINK_ERR[3], and their ID reads
-0x54524702 (``doc/release.rst``).
+0x54524702. Release 1.4 reads 0x54524703. Releases 1.0 to 1.4 use the
+LCRC and DLLP CRC of an older definition, which no PCI Express partner
+accepts, and keep the three faults that release 1.5 mends
+(``doc/release.rst``).
 
 Ports
 -----
@@ -215,8 +218,8 @@ Registers
 =======  ==============  ======  ======  ===========  ===============================
 offset   name            domain  access  reset        fields
 =======  ==============  ======  ======  ===========  ===============================
-0x000    ID              apb     RO      0x54524703   block identifier,
-                                                      release 1.4
+0x000    ID              apb     RO      0x54524704   block identifier,
+                                                      release 1.5
 0x004    CORE_CTRL       core    RW      0x0          [0] ENABLE: accept AXI beats
 0x008    RATIO           core    RW      0x00010000   16.16 time ratio
 0x00C    CORE_ERR        core    RW1C    0x0          [0] FORMAT: a record was skipped

@@ -85,11 +85,13 @@ equivalence, placed netlist          16 of 16 units proved in 67 s
 cell area (sign-off count)           15,220.1 um2 (goal 15,400)
 utilization at the floorplan         58.5% with scan flops as placed (56 +- 2%,
                                      missed)
-skew, func                           58.3 ps core_clk, 58.9 ps link_clk
-skew, shift                          65.0 ps scan_clk
-insertion, latest                    325.0 ps core_clk, 307.2 ps link_clk
+skew, routed                         63.6 ps core_clk, 65.3 ps link_clk,
+                                     75.8 ps scan_clk (whole domain)
+insertion, routed                    327.6 ps core_clk, 308.4 ps link_clk,
+                                     322.8 ps scan_clk (325.0, 307.2 and
+                                     317.0 ps at the tree stage)
 SLVT share                           13.8%
-hold buffers                         530 (36.2 um2)
+hold buffers                         1,320 (84.3 um2) after routing
 inverters                            15,988 (missed, at most 10,000)
 overflow at global route             105 tracks (missed)
 ===================================  ===========================================

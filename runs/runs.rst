@@ -59,6 +59,14 @@ R18  4f90d4f  R17, record        8.4           0             4.6          95    
 S4   2f021cf  E3, record         8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
 R19  2f021cf  clean, release     8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
 R20  505cd6f  clean, release     8.4           0             4.6          n/a       0      15,385         100,491 (16,521)
+U1   e227db5  floorplan, 1.0     n/a           n/a           n/a          n/a       n/a    n/a            n/a
+U2   e227db5  GDS, release 1.3   n/a           n/a           n/a          n/a       n/a    n/a            n/a
+F0   trial    GDS, release 1.5   2.2 (flow)    0             10.1 (flow)  99        n/a    15,321         100,427 (n/a)
+F1   trial    GDS, release 1.5   -20.3 (flow)  -0.41         10.1 (flow)  n/a       n/a    n/a            n/a
+T2   trial    routed, 1.5        -15.9 (flow)  -0.15         10.0 (flow)  n/a       n/a    n/a            n/a
+F2   f60a397  GDS, release 1.5   2.3 (flow)    0             10.1 (flow)  105       n/a    15,220         98,674 (16,522)
+S1   f60a397  F2, sign-off cut   8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
+S2   2a87403  F2, record         8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -139,3 +147,19 @@ R20  505cd6f  clean, release     8.4           0             4.6          n/a   
   release-1.4``, 126 minutes): SIGNOFF PASS with ``--release``, 31 checks
   passed, DEFs f1fdf9ea... and a7ffb170..., every own check passed with the
   inverters listed (``r14_eco.rst``, Release run R20).
+- U1 and U2 measured the starting utilization with scan flops as placed:
+  58.8% for release 1.0 (``make floorplan``) and 58.6% for release 1.3
+  (``make RELEASE=1.3 final``, which rebuilt DEF f1fdf9ea... byte for
+  byte). Both are listed misses.
+- F0 to F2 and T2 are release 1.5's layout trials (``r15_layout.rst``). F0
+  laid out release 1.4's RTL in release 1.5's folder, F1 the four mends, T2
+  F1's placement again from the tree on with every end within reach
+  repaired, and F2 the mends with the freed total summed beside its
+  distance. S1 ran ``signoff run signoff/trg15.toml --only
+  slack,electrical`` on F2: 63 of 63 and 19 of 19 items passed. W0 and W1
+  are the link fill runs on release 1.4's and 1.5's RTL. S2 ran ``signoff
+  run signoff/trg15.toml --record --only size,placement,routing,slack,
+  exceptions,constrained,sdc`` on F2 (80 minutes, the exceptions' audits
+  single-threaded), and S3 ``--record --only bench,power`` with the bench
+  patches of 2d49a36 and dfcca5b (power 154.52 mW, link fill 98.79%). They
+  wrote release 1.5's rows in ``signoff.csv``.
