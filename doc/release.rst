@@ -1,6 +1,67 @@
 Maturin-TRG releases
 ====================
 
+Release 1.5
+-----------
+
+Release 1.5 mends four faults that releases 1.0 to 1.4 share, and reads ID
+0x54524704:
+
+- The LCRC and the DLLP CRC are those of the PCI Express Base Specification,
+  Revision 6.0: over the 16-bit sequence field and the TLP bytes, and over
+  the four DLLP bytes, bit 0 of each byte first, with the standard's output
+  mapping. Earlier releases fed whole DWs most significant bit first, so a
+  PCI Express partner rejects every TLP they send and they drop every DLLP
+  it sends (``lcrc.patch``).
+- The credit limits that LINK_CTRL.ENABLE loads as it rises hold from the
+  first pick on. Earlier releases could pick once against the old limits
+  (``credit_load.patch``).
+- A flush drops a payload chunk only together with a valid record. Earlier
+  releases could give a record the chunk of the next one after a flush,
+  where headers came from the dictionary or the previous header
+  (``flush_drop.patch``).
+- A replay that waits behind a new TLP stalled on TX fixes its first beat
+  only once that TLP has left. Earlier releases fixed it when the TLP was
+  loaded and resent TLPs that were acknowledged meanwhile
+  (``replay_start.patch``).
+
+It is a new layout of release 1.4's RTL with these patches, on release 1.3's
+settings in release 1.0's outline and pins, built by ``make release-1.5`` in
+``build/trg15`` and signed off on ``signoff/trg15.toml``. Its LEF equals
+release 1.0's. The specification's Release 1.5 layout section and
+``runs/r15_layout.rst`` give the closure: the freed total of the P/Cpl region
+is summed beside its ring distance, with its function unchanged, and the
+repairs close every end within reach.
+
+What changed besides the mends:
+
+- ``release/1.5/tb.patch``: the standard CRCs in the bench and the model, a
+  CRC self-test, and a test for each fault in the twelve runs, each failing
+  without its mend (``make bench15-release``)
+- ``release/1.5/tb_fill.patch`` and ``model/fill_cases.py``: the link fill at
+  22 workloads of 32 to 512 bytes (``make bench15-fill``), with 13 misses
+  listed
+- the layout report and the floorplan target script judging the starting
+  utilization with scan flops as placed (58.5%, a listed miss)
+- CI on release 1.5 in place of releases 1.1, 1.3 and 1.4
+
+Run R21 started from a clean clone of commit 1e74020 with an empty build
+folder and an empty HOME, and ran ``make release-1.5 NUM_CORES=8
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 151 minutes. It rebuilt trial F2's DEF (sha256
+4ccd40e8...) and gave SIGNOFF PASS on ``signoff/trg15.toml`` with 29 checks
+passed in 101 minutes: equiv and rtl against the patched RTL, gatesim 24 of
+24, slack 63 of 63 (setup +8.0 ps, hold +6.0 ps), clocks (slew 31.6 ps at
+TT), ir 1.34%, drc, lvs, coverage (99.45% lines, 99.10% branches), mutants
+(30 of 30, 20 of 20 control), goals (154.5 mW, 15,220.1 um2) and record
+among them. Every own check passed: the scan flush, the four-state reset,
+the capture simulation without delays and at SS and FF, the layout report
+(OPEN, with the starting utilization and the inverters listed), the view
+checks, power by group, the LEF against release 1.0's, the floorplan
+targets (OPEN, utilization), and the bench targets, among them each new
+check failing without its mend and the link fill runs (OPEN, 13 workloads
+listed). Global route overflow (105 tracks) is a listed miss. Release 1.5 is
+signed off.
+
 Release 1.4
 -----------
 

@@ -1523,3 +1523,8 @@ with the run that made it.
   existing nets that gain a load had wires, since the router lays such a
   net again as a whole, so 13 metal and via masks change
   (``runs/r14_eco.rst``).
+- Release 1.5 misses the link fill limit in 13 of the 22 workloads of
+  ``make bench15-fill`` (70.31% at 72 B), where the history pairs no two fill
+  commands and drops a held chunk pair to read it again. Its starting
+  utilization is 58.5% in release 1.0's outline, its inverters 15,988, and
+  global route leaves 105 tracks over capacity (``runs/r15_layout.rst``).

@@ -154,3 +154,41 @@ two-deep output buffer in the history and a kept chunk in the stage writer,
 about 0.5 to 1 k flops and new logic on the stage writer's chunk select, whose
 paths end within a few ps of the period. That is a functional change of two
 units with its own verification, so release 1.5 lists the misses.
+
+Release run R21
+---------------
+
+R21 started from a clean clone of commit 1e74020 with an empty build folder
+and an empty HOME, and ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 151 minutes. The flow rebuilt F2's DEF byte for
+byte (sha256 4ccd40e885b87061...), and the sign-off passed in 101 minutes::
+
+  PASS  slack        63 of 63 items passed, 2318 s
+  PASS  gatesim      24 of 24 items passed, 3938 s
+  PASS  mutants      2 of 2 items passed, 4956 s
+  PASS  clocks       27 of 27 items passed, 6082 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS trg15: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  figures: ... cell_area_um2=15220 ... power_mw=154.52 ... setup_slack_ns=0.007999 hold_slack_ns=0.005979 ...
+
+``lock`` had no locked copy beside the clone to compare, and the
+configuration freezes nothing and plants no fault of its own. The own checks
+followed on the same database::
+
+  PASS  scan_flush: 32 chains, 16498 flops and 2 lockup latches, lengths 514 to 516
+  PASS  occ_capture (without delays, SS and FF)
+  OPEN  layout_report floorplan: listed misses open: utilization 58.5%
+  OPEN  layout_report final: 49 checks, listed misses open: inverters 15988 (limit 10000)
+  PASS  view_checks: Liberty at SS FF in func shift, and LEF
+  FAIL  global route overflow 105 tracks, limit 0   (listed miss)
+  PASS  same_lef: SIZE 273.078 x 183.6 um and 1059 pins equal
+  12 passed, 0 failed, 1 listed misses open   (floorplan targets)
+  PASS  bench15: every run on release 1.5's RTL
+  PASS  bench15_release: 6 checks without their mends, 2 on release 1.4's RTL
+  PASS  bench_four_state: 12 runs
+  PASS  bench15_fill (release 1.5): 22 workloads, open in signoff/pending: 13
+
+Memories take 100.9 mW of the 154.5 mW by ``make power-groups``, 56.9 mW of
+it in their tables and 44 mW the specified ``macro_mw``, against 57.0 mW in
+release 1.4.

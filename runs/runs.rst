@@ -67,6 +67,7 @@ T2   trial    routed, 1.5        -15.9 (flow)  -0.15         10.0 (flow)  n/a   
 F2   f60a397  GDS, release 1.5   2.3 (flow)    0             10.1 (flow)  105       n/a    15,220         98,674 (16,522)
 S1   f60a397  F2, sign-off cut   8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
 S2   2a87403  F2, record         8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
+R21  1e74020  clean, release     8.0           0             6.0          105       0      15,220         98,674 (16,522)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -163,3 +164,11 @@ S2   2a87403  F2, record         8.0           0             6.0          105   
   single-threaded), and S3 ``--record --only bench,power`` with the bench
   patches of 2d49a36 and dfcca5b (power 154.52 mW, link fill 98.79%). They
   wrote release 1.5's rows in ``signoff.csv``.
+- CI1 ran ``.ci/run`` with release 1.5's steps in a clone of 8eeb249 without
+  HOME: 12 of 12 steps passed in 4,136 s, the check of the new tests without
+  their mends taking 1,776 s of it.
+- R21 is release 1.5's release run from a clean clone of 1e74020 (``make
+  release-1.5``): SIGNOFF PASS with ``--release``, 29 checks passed in 101
+  minutes of sign-off, F2's DEF rebuilt byte for byte (4ccd40e8...), every
+  own check passed with the listed misses open (``r15_layout.rst``, Release
+  run R21).
