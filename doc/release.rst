@@ -47,8 +47,8 @@ What changed besides the mends:
 
 Run R21 started from a clean clone of commit 1e74020 with an empty build
 folder and an empty HOME, and ran ``make release-1.5 NUM_CORES=8
-SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 151 minutes. It rebuilt trial F2's DEF (sha256
-4ccd40e8...) and gave SIGNOFF PASS on ``signoff/trg15.toml`` with 29 checks
+SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release`` in 151 minutes. It rebuilt trial
+F2's DEF (sha256 4ccd40e8...) and gave SIGNOFF PASS on ``signoff/trg15.toml`` with 29 checks
 passed in 101 minutes: equiv and rtl against the patched RTL, gatesim 24 of
 24, slack 63 of 63 (setup +8.0 ps, hold +6.0 ps), clocks (slew 31.6 ps at
 TT), ir 1.34%, drc, lvs, coverage (99.45% lines, 99.10% branches), mutants
