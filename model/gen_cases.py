@@ -1044,6 +1044,7 @@ EXAMPLE_FRAME = [0xF0006000, 0x40000001, 0x0000000F, 0x00001000, 0x12345678, 0xF
 FLUSH_BURSTS = 5                      # each with a link reset at its own offset in the bench
 REWRITE_BURSTS = 3                    # then bursts in which every fourth record writes its entry
 HELD_CASES = 2                        # replay by a timeout, then by a Nak
+RESTART_CASES = 6                     # restarts behind a held replayed TLP, one Ack each
 
 
 def run_registers_lcrc():
@@ -1168,6 +1169,16 @@ def run_replay_held():
         capture.tlp(m.P, mwr(0x63_0000 + 0x100 * n, 0xD4 + 5 * n, False), random_payload(rng, 8))
         capture.end_capture()
         capture.info[INFO_MARKS + 8 + 2 * n] = capture.beat()
+
+    # eight writes of one beat each, a literal 3-DW header and an 11-DW literal payload
+    capture.info[INFO_MARKS + 12] = RESTART_CASES
+    for n in range(RESTART_CASES):
+        for k in range(8):
+            capture.tlp(m.P, mwr(0x64_0000 + 0x1000 * n + 0x40 * k, (0xE0 + 8 * n + k) & 0xFF, False),
+                        random_payload(rng, 11), strict=True,
+                        force=lambda r: r.hsrc == m.HSRC_LITERAL and r.pop == m.POP_LITERAL)
+        capture.end_capture()
+        capture.info[INFO_MARKS + 13 + n] = capture.beat()
     capture.write()
 
 

@@ -14,7 +14,11 @@ BENCH15_RTL_PATCHES = $(RELEASE_RTL_MENDS) $(RELEASE_TIMING) release/1.5/identif
 
 # Each mend with a run that must fail without it and the word of the check that must fail there.
 BENCH15_FAULTS = lcrc:registers:lcrc_example lcrc:registers:ack_crc credit_load:credits:enable_credit \
-  flush_drop:link_reset:flush_order flush_drop:core_reset:flush_order replay_start:replay:replay_head
+  flush_drop:link_reset:flush_order flush_drop:core_reset:flush_order replay_start:replay:replay_head \
+  replay_restart:replay:replay_restart
+
+# A mend written on the lines of another is left out with it.
+BENCH15_LAYERS = replay_restart:replay_start
 
 # The checks that must also fail on release 1.4's RTL with every fault in it. The DLLP receiver of
 # that RTL drops every Ack and UpdateFC of the bench, so only the first checks of registers are
@@ -81,8 +85,12 @@ bench15-release: $(RELEASE_SOURCES)/applied bench15-crc
 	  rm -rf $$dir && mkdir -p $$dir/src && cp -r rtl tb $$dir/src/; \
 	  test -f release/1.5/$$mend.patch || { echo "FAIL  bench15_release: release/1.5/$$mend.patch is missing"; \
 	    failed="$$failed $$mend"; continue; }; \
+	  left_out=" release/1.5/$$mend.patch "; \
+	  for layer in $(BENCH15_LAYERS); do \
+	    if [ $${layer##*:} = $$mend ]; then left_out="$$left_out release/1.5/$${layer%%:*}.patch "; fi; \
+	  done; \
 	  for patch in $(BENCH15_CHAIN) $(BENCH15_RTL_PATCHES); do \
-	    if [ $$patch != release/1.5/$$mend.patch ]; then \
+	    if ! echo "$$left_out" | grep -q " $$patch "; then \
 	      patch -d $$dir/src -p1 --no-backup-if-mismatch < $$patch >> $$dir/patch.log 2>&1 \
 	        || { echo "FAIL  bench15_release: $$patch does not apply without $$mend.patch"; failed="$$failed $$mend"; }; \
 	    fi; \

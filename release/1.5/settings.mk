@@ -23,7 +23,7 @@ RELEASE_RTL_MENDS = release/1.5/credit_load.patch release/1.5/flush_drop.patch r
 # the path lost two adders in series that the layout could not close (runs/r15_layout.rst).
 RELEASE_TIMING = release/1.5/freed_timing.patch
 RELEASE_PATCHES = eco/rtl.patch eco/tb.patch release/1.3/memory_gates.patch release/1.4/replay_timer.patch \
-  release/1.4/tb.patch $(RELEASE_RTL_MENDS) $(RELEASE_TIMING) release/1.5/identifier.patch release/1.5/tb.patch release/1.5/tb_fill.patch
+  release/1.4/tb.patch $(RELEASE_RTL_MENDS) $(RELEASE_TIMING) release/1.5/identifier.patch release/1.5/tb.patch release/1.5/tb_fill.patch release/1.5/tb_restart.patch
 
 $(BUILD)/stamps/sources: FORCE
 	$(call stamp,$(patsubst $(RELEASE_SOURCES)/%,%,$(RTL_FILES)) $(sort $(wildcard tb/*.sv tb/*.f tb/*.rst tb/models/*.sv \
