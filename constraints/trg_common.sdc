@@ -66,7 +66,10 @@ if {$sdc_mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_bui
   set scan_inputs [get_ports {scan_in[*]}]
   set scan_outputs [get_ports {scan_out[*]}]
   set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 $scan_inputs
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_inputs
+  # The layout reads the scan inputs' hold about 10 ps better than the sign-off's shift mode at FF.
+  # Where a release's settings give SCAN_IN_HOLD_MARGIN in ps, the layout keeps that much in hand.
+  set scan_in_hold [expr {[info exists ::env(SCAN_IN_HOLD_MARGIN)] ? -$::env(SCAN_IN_HOLD_MARGIN) : 0}]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min $scan_in_hold $scan_inputs
   set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 $scan_outputs
   set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_outputs
   set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 -add_delay $apb_inputs
