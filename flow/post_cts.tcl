@@ -213,6 +213,9 @@ dict for {leaf root} $leaf_root {
 # of the memory's domain later than that, or than it was, is taken back: the memory's buffer then hangs
 # on a net high in the tree, and its wire slows every register below that net.
 set keep_insertion [info exists ::env(MACRO_INSERTION_LIMIT)]
+# Where the release also sets MACRO_INSERTION_WITH_PIN, the memory's own pin counts with the registers,
+# so that a step which makes the memory earlier than the registers it delays is kept.
+set insertion_with_pin [expr {[info exists ::env(MACRO_INSERTION_WITH_PIN)] && $::env(MACRO_INSERTION_WITH_PIN)}]
 set buffer_at_tap [expr {[info exists ::env(MACRO_BUFFER_AT_TAP)] && $::env(MACRO_BUFFER_AT_TAP)}]
 set ::leaf_pins {}
 if {$keep_insertion} {
@@ -268,6 +271,10 @@ foreach {pin net leaf} $::macro_clock_taps {
       }
     }
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+    set domain [clock_root [[$leaf findITerm Y] getNet]]
+    if {$insertion_with_pin} {
+      set latest_before [expr {max([domain_arrival $domain], [clock_arrival $pin])}]
+    }
     lassign [$buffer getLocation] old_x old_y
     set old_master [$buffer getMaster]
     [$buffer findITerm A] disconnect
@@ -281,9 +288,13 @@ foreach {pin net leaf} $::macro_clock_taps {
       $buffer swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
     }
     estimate_parasitics -placement
-    set domain [clock_root [[$leaf findITerm Y] getNet]]
-    if {[clock_arrival $pin] < $floor || [lindex [input_slacks $pin] 0] < $setup_guard
-        || ($keep_insertion && [domain_arrival $domain] > [dict get $insertion $domain])} {
+    if {$keep_insertion && $insertion_with_pin} {
+      set latest [expr {max([domain_arrival $domain], [clock_arrival $pin])}]
+      set too_late [expr {$latest > max($::env(MACRO_INSERTION_LIMIT), $latest_before)}]
+    } else {
+      set too_late [expr {$keep_insertion && [domain_arrival $domain] > [dict get $insertion $domain]}]
+    }
+    if {[clock_arrival $pin] < $floor || [lindex [input_slacks $pin] 0] < $setup_guard || $too_late} {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $tap
       $buffer setLocation $old_x $old_y
