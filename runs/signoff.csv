@@ -56,19 +56,19 @@ trg14,synth_cells,85309
 trg14,timed_endpoints,109113
 trg14,wire_length_um,1.09424e+06
 trg15,bench_link_fill_pct,98.79
-trg15,cell_area_um2,15220.1
+trg15,cell_area_um2,15194.3
 trg15,core_area_um2,48182.9
 trg15,die_area_um2,50137.1
 trg15,excepted_endpoints,11892
 trg15,exceptions,13
-trg15,hold_slack_ns,0.005979
+trg15,hold_slack_ns,0.003088
 trg15,max_delays_ns,0.888
 trg15,period_ns,0.8889
-trg15,power_mw,154.522
-trg15,setup_slack_ns,0.007999
-trg15,synth_cells,84585
+trg15,power_mw,154.072
+trg15,setup_slack_ns,0.012283
+trg15,synth_cells,84781
 trg15,timed_endpoints,109113
-trg15,wire_length_um,1.07423e+06
+trg15,wire_length_um,1.08021e+06
 trg_eco,bench_link_fill_pct,98.79
 trg_eco,cell_area_um2,15346.7
 trg_eco,core_area_um2,48182.9
