@@ -9,8 +9,9 @@ has no LINK_ERR[2] and no LINK_ERR[3], and its ID reads 0x54524701.
 Releases 1.1 to 1.3 have LINK_ERR[2] but no LINK_ERR[3], and their ID reads
 0x54524702. Release 1.4 reads 0x54524703. Releases 1.0 to 1.4 use the
 LCRC and DLLP CRC of an older definition, which no PCI Express partner
-accepts, and keep the three faults that release 1.5 mends
-(``doc/release.rst``).
+accepts, and keep the four other faults that release 1.5 mends
+(``doc/release.rst``). Release 1.5's first layout (F2) keeps the last of
+them, a restart behind a replayed TLP held on TX.
 
 Ports
 -----
@@ -366,15 +367,18 @@ says otherwise.
      - the purge goes on as usual (one group of 8 beats a cycle), and the
        replay runs to its end
    * - Nak during a replay
-     - the replay restarts from the first unpurged TLP once the TLP being
-       replayed has ended on TX, and REPLAY_COUNT counts it
+     - the replay sends nothing after the TLP being replayed, and restarts
+       from the first unpurged TLP once that TLP has ended on TX, so that
+       Acks acted on before then are respected. REPLAY_COUNT counts the
+       restart
    * - Nak acted on after a replay is committed and before its first beat is
        on TX
      - the replay may restart before any beat is sent, and REPLAY_COUNT then
        counts one or two replays
    * - replay timeout during a replay
      - none, because the timer is held while a replay runs
-   * - Nak or timeout while a new TLP is under way on TX
+   * - Nak or timeout while a new TLP, or the last TLP of a replay, is under
+       way on TX
      - the replay starts after that TLP ends
    * - retry buffer holding 232 beats or more, counted from the first beat of
        the group of 8 beats that holds the first unpurged TLP

@@ -613,8 +613,10 @@ first unpurged TLP and walks the framed lengths in the tokens to rebuild
 - A replay resends the stored beats from the one that holds the first
   unpurged TLP, with the lanes before that TLP's token sent as zero and
   without start or end marks, and then resumes new TLPs. It starts only at a
-  TLP boundary on TX, and a Nak during a replay restarts it once the TLP
-  being replayed has ended, so that no TLP is cut.
+  TLP boundary on TX, once the TLP on TX has ended. A Nak during a replay
+  stops it after the TLP being replayed and restarts it once that TLP has
+  ended, so that no TLP is cut and an Ack acted on meanwhile purges as
+  usual.
 - New TLPs stop starting when the buffer holds 232 beats. The last 24 beats
   let the TLPs already in the framer finish (the largest framed TLP is 134 DW,
   under 9 beats).
@@ -1466,13 +1468,17 @@ against the goal of 211 mW, and 15,360 um2 of standard cells, against
 Release 1.5 layout
 ------------------
 
-Release 1.5 mends four faults of release 1.4's RTL, each in a patch of its
+Release 1.5 mends five faults of release 1.4's RTL, each in a patch of its
 own in ``release/1.5/``, applied to the copy of release 1.4's RTL: the LCRC
 and the DLLP CRC as Framer and DLLP receiver define them
 (``lcrc.patch``), credit limits loaded before the first pick after
 LINK_CTRL.ENABLE rises (``credit_load.patch``), a payload chunk dropped in a
-flush only with its record (``flush_drop.patch``), and a replay that starts
-behind a new TLP only once that TLP has left on TX (``replay_start.patch``).
+flush only with its record (``flush_drop.patch``), a replay that starts
+behind a new TLP only once that TLP has left on TX (``replay_start.patch``),
+and a restart, or a replay after a replay, that waits in the same way behind
+a replayed TLP held on TX (``replay_restart.patch``). The last mend came
+after the first layout (F2, R21), so the layout signed off is the second
+(G2).
 The block is laid out anew on release 1.3's settings in release 1.0's
 outline and pins, so its LEF equals release 1.0's. The settings stand in
 ``release/1.5/``, the build in ``build/trg15`` and the sign-off
@@ -1484,6 +1490,9 @@ configuration in ``signoff/trg15.toml``.
   before ``freed_total``. Its function is unchanged.
 - The setup repairs from the tree on close every end within reach when a
   clock's worst end stays missed (``CLOSE_REACHABLE``, ``tools/README.rst``).
+- The layout keeps 15 ps of hold in hand on the scan inputs
+  (``SCAN_IN_HOLD_MARGIN``), because its constraints read those paths about
+  10 ps better than the sign-off's shift mode at FF.
 
 RTL freeze
 ----------
@@ -1526,5 +1535,10 @@ with the run that made it.
 - Release 1.5 misses the link fill limit in 13 of the 22 workloads of
   ``make bench15-fill`` (70.31% at 72 B), where the history pairs no two fill
   commands and drops a held chunk pair to read it again. Its starting
-  utilization is 58.5% in release 1.0's outline, its inverters 15,988, and
-  global route leaves 105 tracks over capacity (``runs/r15_layout.rst``).
+  utilization is 58.5% in release 1.0's outline, its inverters 16,458, and
+  global route leaves 118 tracks over capacity in layout G3
+  (``runs/r15_restart.rst``).
+- The restart test of release 1.5 (``replay_restart``) cannot see on TX a
+  restart whose first TLP is the one that the replay would have sent next,
+  and takes REPLAY_COUNT for it. A timer expiry behind a held replayed TLP
+  is not exercised.

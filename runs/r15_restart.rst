@@ -1,0 +1,113 @@
+Release 1.5 restart mend, layouts G1 and G2
+===========================================
+
+A Nak during a replay makes a restart due. Release 1.5's first layout (F2,
+signed off in R21) started that restart as soon as the replay reached a TLP
+boundary in its reads, even while the last replayed beat still waited on TX
+behind a low ``tx_ready``. The restart's first TLP was then fixed before an
+Ack that came in the meantime could purge, and once the held TLP left, every
+TLP from the old head was sent again. The same held where the replay had
+loaded its last beat and a Nak or the timer started the next one.
+
+The fix
+-------
+
+``release/1.5/replay_restart.patch`` stops a replay with a restart due at
+the next TLP boundary, so that no further replayed beat is loaded, and lets
+a replay or a restart take its first TLP only once no replayed beat waits in
+the TX register. The framer gives that state as ``replay_waiting``
+(``out_valid`` without ``out_new``), next to release 1.5's ``new_waiting``
+for new beats. The patch is written on the lines of ``replay_start.patch``,
+so ``make bench15-release`` leaves both out when it leaves that one out.
+
+The bench's ``replay_restart`` check (``release/1.5/tb_restart.patch``) runs
+six cases at the end of the replay run, each with eight one-beat TLPs. With
+the patch the TLPs after the held one start at the first unpurged TLP. Without
+it, every case sends TLPs 0 to 7 again after the held one:
+
+=========  ==========  ====================  ======================
+held TLP   Ack of TLP  sent with the mend    sent without it
+=========  ==========  ====================  ======================
+2          2           2, 3 to 7             2, 0 to 7
+2          3           2, 4 to 7             2, 0 to 7
+2          4           2, 5 to 7             2, 0 to 7
+2          5           2, 6, 7               2, 0 to 7
+2          1           2, 2 to 7             2, 0 to 7
+7          4           7, 5 to 7             7, 0 to 7
+=========  ==========  ====================  ======================
+
+Where the Ack names the held TLP, the restart sends what the replay would
+have sent next, so only REPLAY_COUNT shows it on the bench. A timer expiry
+behind a held replayed TLP is not exercised (``tb/README.rst``, Not
+covered).
+
+Layouts
+-------
+
+G1 is the flow on the mended RTL with release 1.5's settings unchanged. It
+met setup on the routed wires with more room than F2 (+6.4 ps against
++2.3 ps). A sign-off run on it (S5) passed every timing item but one, the
+scan input of chain 7, which missed hold in shift at FF by 0.009 ps::
+
+  scan_in[7] (in)                                     0.1679
+  hold18957/Y (HB3xp67_ASAP7_75t_L)                   0.2058
+  hold18958/Y (HB1xp67_ASAP7_75t_L)                   0.2176
+  u_crossing.g_pc_store[0].first_reg[25]$_DFF_P_/SI   0.2176 arrival, 0.2176 required
+
+The flow read +10.4 ps on the same path at its fast corner, with
+``scan_in[0]``, ``[14]`` and ``[15]`` at +14.1, +15.1 and +14.0 ps, where
+the sign-off read 3.9 to 5.4 ps. The layout's constraints time the scan
+inputs from the mean scan_clk arrival with test_mode free, and the shift
+mode's clock reference lies about 10 ps later on these paths. As with the
+APB inputs, release 1.5's settings now keep 15 ps of hold in hand on the
+scan inputs (``SCAN_IN_HOLD_MARGIN``). G2 is the flow from the tree stage on
+with it. A sign-off ``--only slack`` run on G2 (S6) passed 63 of 63 items,
+setup +13.0 ps and hold +5.3 ps.
+
+The first release run on G2 (R22) stopped at the sign-off with ``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run
+of your own``, since it asked for ``--release`` and ``--record`` together.
+Its layout report then showed what G1 already had: the link domain's
+latest clock pin at 349.9 ps routed and 356 ps at the tree stage, and
+scan_clk spread over 103.3 ps in shift (259.5 to 362.8 ps), against 350 ps
+and 80 ps. The latest pin was not a register but the retry buffer's bank 2
+(``u_retry.g_bank[2].u_bank.u_macro/clk``). Its gated clock hangs on its
+leaf, 31 um away, and reached the pin at 372.4 ps at the tree stage. The
+step up the tree that mends this was taken back, because the link domain's
+registers stood at 338 ps, within 2 ps of the 340 ps cap
+(``MACRO_INSERTION_LIMIT``), and the cap looked at the registers alone. The
+registers themselves ended at 318.4 ps routed.
+
+Release 1.5 therefore judges a step with the memory's own pin counted among
+its domain's latest arrivals (``MACRO_INSERTION_WITH_PIN``), as the layout
+report counts it. A step that makes the memory earlier than the registers
+that it delays is kept. G3 is the flow from the tree stage on with both
+settings. Bank 2 climbed 3 levels and is clocked at 304.7 ps at the tree
+stage, and every clock target is met at the tree stage and routed:
+
+========================  ===========  ===========  ===========
+routed, slow corner       F2           G2           G3
+========================  ===========  ===========  ===========
+core_clk                  264 to 328   263 to 327   262 to 327
+link_clk                  243 to 308   280 to 350   275 to 323
+scan_clk in shift         247 to 323   260 to 363   259 to 336
+scan_clk skew in shift    75.8         103.3        77.3
+========================  ===========  ===========  ===========
+
+===  ==================================  ========  =======  =================  ========
+run  change                              synth ps  tree ps  route ps           overflow
+===  ==================================  ========  =======  =================  ========
+F2   four mends (R21)                    -344.4    -7.0     +2.3, hold +10.1   105
+G1   the restart mend                    -413.3    +10.4    +6.4, hold +9.1    119
+G2   15 ps of hold in hand on scan_in    -413.3    +10.4    +3.8, hold +10.1   121
+G3   memory pin counted at the cap       -413.3    +8.6     +4.6, hold +9.4    118
+===  ==================================  ========  =======  =================  ========
+
+Route figures are the flow's own after the second round of repair on the
+routed wires, and overflow is ``make congestion``'s count. G3's overflow
+lies where F2's did: 91 tracks on M6, 57 of them over the pin edges of the
+64x64 register files and 22 over the 64x256 SRAMs, and 27 among the
+standard cells. G1's sign-off run S5 was stopped once G2 was chosen. 22
+checks had reported, 21 of them passed, among them equivalence, LVS, IR,
+coverage, gate-level simulation and power on the mended RTL, and its bench,
+mutants, DRC and clock checks did not run.
