@@ -105,9 +105,66 @@ G3   memory pin counted at the cap       -413.3    +8.6     +4.6, hold +9.4    1
 
 Route figures are the flow's own after the second round of repair on the
 routed wires, and overflow is ``make congestion``'s count. G3's overflow
-lies where F2's did: 91 tracks on M6, 57 of them over the pin edges of the
-64x64 register files and 22 over the 64x256 SRAMs, and 27 among the
-standard cells. G1's sign-off run S5 was stopped once G2 was chosen. 22
-checks had reported, 21 of them passed, among them equivalence, LVS, IR,
-coverage, gate-level simulation and power on the mended RTL, and its bench,
-mutants, DRC and clock checks did not run.
+lies where F2's did: 83 tracks on M6 over the pin edges of the memories (57
+over the 64x64 register files, 22 over the 64x256 SRAMs and 4 over the
+128x64 register files), and 35 among the standard cells.
+
+G1's sign-off run S5 was stopped once G2 was chosen. 22 checks had
+reported, 21 of them passed, among them equivalence, LVS, IR, coverage,
+gate-level simulation and power on the mended RTL, and its bench, mutants,
+DRC and clock checks did not run.
+
+Release run R23
+---------------
+
+S7 ran ``signoff run signoff/trg15.toml --record --only
+size,placement,routing,slack,power`` on G3 and wrote its rows in
+``signoff.csv`` (setup +12.3 ps, hold +3.1 ps, 15,194.3 um2, 154.07 mW).
+R23 started from a clean clone of commit 0791cfd with an empty build folder
+and an empty HOME, and ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 139 minutes. The flow rebuilt G3's DEF
+byte for byte (sha256 34def6d77733b239...), and the sign-off passed in 88
+minutes::
+
+  PASS  slack        63 of 63 items passed, 1295 s
+  PASS  bench        18 of 18 items passed, 3235 s
+  PASS  mutants      2 of 2 items passed, 4788 s
+  PASS  clocks       27 of 27 items passed, 5264 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS trg15: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  figures: ... cell_area_um2=15194 ... power_mw=154.07 ... setup_slack_ns=0.012283 hold_slack_ns=0.003088 ...
+
+The worst setup end is in the stage writer (func and capture at SS), and
+the worst hold end is the retry buffer's write data from the TX register at
+FF (+3.1 ps). The own checks followed on the same database::
+
+  PASS  scan_flush: 32 chains, 16498 flops and 2 lockup latches, lengths 513 to 517
+  PASS  reset_xcheck: 9778 samples of 8 control outputs in 4 phases, none unknown
+  PASS  occ_capture (without delays)
+  FAIL  occ_capture (SS and FF): capture 0: first core pulse on core_clk edge 3, not 4   (listed miss)
+  OPEN  layout_report floorplan: listed misses open: utilization 58.5%
+  OPEN  layout_report final: 49 checks, listed misses open: inverters 16458 (limit 10000)
+  PASS  view_checks: Liberty at SS FF in func shift, and LEF
+  PASS  power_groups: groups within 0.5% of the sign-off total
+  FAIL  global route overflow 118 tracks, limit 0   (listed miss)
+  PASS  same_lef: SIZE 273.078 x 183.6 um and 1059 pins equal
+  12 passed, 0 failed, 1 listed misses open   (floorplan targets)
+  PASS  bench15: every run on release 1.5's RTL
+  PASS  bench15_release: 7 checks without their mends, 2 on release 1.4's RTL
+  PASS  bench_four_state: 12 runs
+  PASS  bench15_fill (release 1.5): 22 workloads, open in signoff/pending: 13, as in W1
+
+The OCC capture simulation with routed delays failed in one of its four
+captures at both corners. In capture 0 scan_en falls 67 ps after a core_clk
+edge at the pins. On G3 it reaches the OCC's start synchronizer at 63.7 ps,
+and that edge reaches the synchronizer's clock at 310.3 ps (SS), so the
+synchronizer takes the fall on that edge and the first core pulse comes on
+the third edge after the fall at the pins, not the fourth. On F2 scan_en
+reached the synchronizer at 289.5 ps against 304.0 ps, outside that 67 ps,
+and all four captures passed. The pulses come 2.67 ns after scan_en falls,
+long after scan_en has settled at every scan enable (737.1 ps at SS), and
+the windows keep their order, widths and gaps, so we read it as a limit of
+the check, which counts edges at the pins and allows one edge late but none
+early. It stays a listed miss (``release_1.5:occ_capture_timed:capture_0``).
+``make release-1.5`` therefore ended with status 1.

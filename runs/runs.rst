@@ -68,6 +68,14 @@ F2   f60a397  GDS, release 1.5   2.3 (flow)    0             10.1 (flow)  105   
 S1   f60a397  F2, sign-off cut   8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
 S2   2a87403  F2, record         8.0           0             6.0          105       n/a    15,220         98,674 (16,522)
 R21  1e74020  clean, release     8.0           0             6.0          105       0      15,220         98,674 (16,522)
+G1   trial    GDS, release 1.5   6.4 (flow)    0             9.1 (flow)   119       n/a    n/a            n/a
+S5   f85d7be  G1, sign-off cut   39.6          0             -0.01        119       n/a    n/a            n/a
+G2   765d52a  GDS, release 1.5   3.8 (flow)    0             10.1 (flow)  121       n/a    n/a            n/a
+S6   765d52a  G2, slack only     13.0          0             5.3          121       n/a    n/a            n/a
+R22  5fdc6b5  clean, stopped     n/a           n/a           n/a          121       n/a    n/a            n/a
+G3   ba6caf4  GDS, release 1.5   4.6 (flow)    0             9.4 (flow)   118       n/a    15,194         98,559 (16,522)
+S7   ecf61a9  G3, record         12.3          0             3.1          118       n/a    15,194         98,559 (16,522)
+R23  0791cfd  clean, release     12.3          0             3.1          118       0      15,194         98,559 (16,522)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -172,3 +180,24 @@ R21  1e74020  clean, release     8.0           0             6.0          105   
   minutes of sign-off, F2's DEF rebuilt byte for byte (4ccd40e8...), every
   own check passed with the listed misses open (``r15_layout.rst``, Release
   run R21).
+- G1 to G3 are release 1.5's layouts with the restart mend
+  (``r15_restart.rst``). S5 ran the whole sign-off on G1 and was stopped
+  once G2 was chosen, after 22 checks had reported, with one hold miss in
+  shift at FF (-0.009 ps, ``scan_in[7]``). S6 ran ``--only slack`` on G2.
+  R22 was a release run from a clean clone of 5fdc6b5 that asked for
+  ``--release`` and ``--record`` together, which the sign-off refuses
+  (SIGNOFF ERROR), and its own checks showed the link domain's memory pin at
+  349.9 ps and scan_clk skew of 103.3 ps in shift. S7 ran ``signoff run
+  signoff/trg15.toml --record --only size,placement,routing,slack,power`` on
+  G3 and wrote release 1.5's layout rows in ``signoff.csv``. The exception
+  counts, the timed endpoints and the link fill kept S2's and S3's rows.
+- CI3 ran ``.ci/run`` in a clone of 0791cfd without HOME, beside R23: 12 of
+  12 steps passed in 4,234 s, the check of the new tests without their
+  mends taking 2,130 s of it. CI2, the same on 5fdc6b5, was stopped after
+  five steps had passed, once the flow changed.
+- R23 is release 1.5's release run on G3 from a clean clone of 0791cfd
+  (``make release-1.5``): SIGNOFF PASS with ``--release``, 29 checks passed
+  in 88 minutes of sign-off, G3's DEF rebuilt byte for byte (34def6d7...),
+  the own checks passed with the listed misses open, except the OCC capture
+  simulation with routed delays in capture 0 at SS and FF, also listed
+  (``r15_restart.rst``, Release run R23).
