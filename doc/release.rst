@@ -4,7 +4,7 @@ Maturin-TRG releases
 Release 1.5
 -----------
 
-Release 1.5 mends four faults that releases 1.0 to 1.4 share, and reads ID
+Release 1.5 mends five faults that releases 1.0 to 1.4 share, and reads ID
 0x54524704:
 
 - The LCRC and the DLLP CRC are those of the PCI Express Base Specification,
@@ -24,6 +24,11 @@ Release 1.5 mends four faults that releases 1.0 to 1.4 share, and reads ID
   only once that TLP has left. Earlier releases fixed it when the TLP was
   loaded and resent TLPs that were acknowledged meanwhile
   (``replay_start.patch``).
+- A Nak during a replay stops it after the TLP being replayed, and the
+  restart, like a replay that follows a replay, takes its first TLP only
+  once the replayed beat held on TX has left. Earlier releases, and release
+  1.5's first layout, restarted while a replayed TLP still waited on TX and
+  resent TLPs that an Ack had purged meanwhile (``replay_restart.patch``).
 
 It is a new layout of release 1.4's RTL with these patches, on release 1.3's
 settings in release 1.0's outline and pins, built by ``make release-1.5`` in
@@ -32,6 +37,13 @@ release 1.0's. The specification's Release 1.5 layout section and
 ``runs/r15_layout.rst`` give the closure: the freed total of the P/Cpl region
 is summed beside its ring distance, with its function unchanged, and the
 repairs close every end within reach.
+
+The fifth mend came after the first layout (F2, signed off in R21), so
+release 1.5 was laid out again (``runs/r15_restart.rst``). The second layout,
+G3, keeps 15 ps of hold in hand on the scan inputs, whose hold the layout
+read about 10 ps better than the sign-off's shift mode, and judges a memory
+clock's step up the tree with the memory's own pin counted, which brought the
+retry buffer's bank 2 from 349.9 ps to within the link tree.
 
 What changed besides the mends:
 
@@ -59,8 +71,24 @@ the capture simulation without delays and at SS and FF, the layout report
 checks, power by group, the LEF against release 1.0's, the floorplan
 targets (OPEN, utilization), and the bench targets, among them each new
 check failing without its mend and the link fill runs (OPEN, 13 workloads
-listed). Global route overflow (105 tracks) is a listed miss. Release 1.5 is
-signed off.
+listed). Global route overflow (105 tracks) is a listed miss. That was
+release 1.5's first layout (F2).
+
+Run R23 signed off the second layout, G3, with the restart mend. It started
+from a clean clone of commit 0791cfd with an empty build folder and an empty
+HOME, and ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 139 minutes. It rebuilt G3's DEF byte for
+byte (sha256 34def6d7...) and gave SIGNOFF PASS on ``signoff/trg15.toml``
+with 29 checks passed in 88 minutes: slack 63 of 63 (setup +12.3 ps, hold
++3.1 ps), clocks (slew 40.5 ps at TT), ir 1.35%, drc, lvs, coverage (99.45%
+lines, 99.10% branches), mutants (30 of 30, 20 of 20 control), goals
+(154.1 mW, 15,194.3 um2) and record among them. The own checks passed, with
+the starting utilization (58.5%), the inverters (16,458), the global route
+overflow (118 tracks) and the link fill of 13 workloads listed, except the
+OCC capture simulation with routed delays: in one of its four captures at SS
+and FF the first core pulse comes one core_clk edge earlier at the pins
+than the check allows, because scan_en reaches the OCC's synchronizer ahead
+of its clock. That miss is listed too (``runs/r15_restart.rst``).
 
 Release 1.4
 -----------
