@@ -84,7 +84,7 @@ with 29 checks passed in 88 minutes: slack 63 of 63 (setup +12.3 ps, hold
 lines, 99.10% branches), mutants (30 of 30, 20 of 20 control), goals
 (154.1 mW, 15,194.3 um2) and record among them. The own checks passed, with
 the starting utilization (58.5%), the inverters (16,458), the global route
-overflow (118 tracks) and the link fill of 13 workloads listed, except the
+overflow (118 tracks) and the link fill (59.84% at worst) listed, except the
 OCC capture simulation with routed delays: in one of its four captures at SS
 and FF the first core pulse comes one core_clk edge earlier at the pins
 than the check allows, because scan_en reaches the OCC's synchronizer ahead

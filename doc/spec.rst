@@ -1532,9 +1532,11 @@ with the run that made it.
   existing nets that gain a load had wires, since the router lays such a
   net again as a whole, so 13 metal and via masks change
   (``runs/r14_eco.rst``).
-- Release 1.5 misses the link fill limit in 13 of the 22 workloads of
-  ``make bench15-fill`` (70.31% at 72 B), where the history pairs no two fill
-  commands and drops a held chunk pair to read it again. Its starting
+- Release 1.5 misses the link fill limit. With one workload a size from 32
+  to 272 B in steps of 4 B (``model/fill_sweep.py``, run W2), fill payloads
+  stay below 98% at 25 of 61 sizes and copy payloads at 43, lowest 59.84% at
+  196 B, and no size is shown to meet it for every workload. The history
+  pairs no two fill commands and drops a held chunk pair to read it again. Its starting
   utilization is 58.5% in release 1.0's outline, its inverters 16,458, and
   global route leaves 118 tracks over capacity in layout G3
   (``runs/r15_restart.rst``).

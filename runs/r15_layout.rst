@@ -132,7 +132,29 @@ size   fill %    copy %
 =====  ========  ========
 
 Thirteen workloads miss, and each stands in ``signoff/pending`` with its
-figure. Counters and a trace of the core side on release 1.4's RTL, kept out
+figure.
+
+Run W2 (``python3 model/fill_sweep.py SIMV WORK 12``, with the fill bench
+that R23 built from release 1.5's sources) makes the same workload at every
+size from 32 to 272 B in steps of 4 B, 122 workloads, and runs each on that
+bench. It gave W1's figures at W1's sizes, and showed the miss to be wider
+than W1's sizes suggest:
+
+=====  ===============================================  =================
+kind   sizes below 98%                                  lowest
+=====  ===============================================  =================
+fill   36-44, 68-80, 100, 124, 132-144, 156, 188,       59.84% at 196 B
+       196-208, 220, 252, 260-272 (25 of 61)
+copy   36-48, 68-108, 124-144, 156-168, 188-212, 220,   59.82% at 196 B
+       228, 232, 244-272 (43 of 61)
+=====  ===============================================  =================
+
+A size where this one workload reaches 98% is not shown to meet the limit:
+other workloads of the same size, with another address delta or timestamps,
+may place the chunks differently, and W2 did not run them. The sweep stands as one row
+(``release_1.5:fill:sweep``) beside W1's thirteen. The script fails when a
+run gives no figure, as it did for every workload with ``/bin/false`` in
+place of the bench. Counters and a trace of the core side on release 1.4's RTL, kept out
 of the project, show the link side waiting for work in every case
 (``pick_ready`` high in 800 of 800 link cycles at 72 B). Two causes lie in
 the core side:

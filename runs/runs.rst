@@ -201,3 +201,7 @@ R23  0791cfd  clean, release     12.3          0             3.1          118   
   the own checks passed with the listed misses open, except the OCC capture
   simulation with routed delays in capture 0 at SS and FF, also listed
   (``r15_restart.rst``, Release run R23).
+- W2 ran ``model/fill_sweep.py`` with the fill bench of R23 on release 1.5's
+  RTL: one workload a size from 32 to 272 B in steps of 4 B, 122 workloads
+  in 10 s at 12 threads. Fill payloads stayed below 98% at 25 of 61 sizes
+  and copy payloads at 43, lowest 59.84% at 196 B (``r15_layout.rst``).
