@@ -184,7 +184,7 @@ R23  0791cfd  clean, release     12.3          0             3.1          118   
   (``r15_restart.rst``). S5 ran the whole sign-off on G1 and was stopped
   once G2 was chosen, after 22 checks had reported, with one hold miss in
   shift at FF (-0.009 ps, ``scan_in[7]``). The message of commit 765d52a
-  calls it S4, a name that R19's record run already had. S6 ran ``--only slack`` on G2.
+  calls it S4, the name of an earlier record run on E3. S6 ran ``--only slack`` on G2.
   R22 was a release run from a clean clone of 5fdc6b5 that asked for
   ``--release`` and ``--record`` together, which the sign-off refuses
   (SIGNOFF ERROR), and its own checks showed the link domain's memory pin at
