@@ -291,15 +291,15 @@ $(SDF_DIR)/trg_%.sdf: $(SIGNOFF_SPEF_DIR)/%.spef $(RESULTS)/6_final.odb
 # The capture bench runs on the final netlist with the SDF of one corner. The cell models keep their path
 # delays and drop their timing checks. Periods at the registers' clock pins must hold within 5 ps. A width
 # may be off half the period by 25 ps, because the rise and fall delays through the clock trees differ
-# by up to 17 ps at SS. The first core pulse may come one core_clk edge late, when scan_en falls less
-# than its own routed delay ahead of an edge.
+# by up to 17 ps at SS. The first core pulse is counted at OCC A's start synchronizer, from the first edge
+# of its clock pin after the fall of scan_en reaches its input, and must come on the 4th edge exactly.
 OCC_CORNER ?= SS
 SDF_DELAY_SS = max
 SDF_DELAY_FF = min
 TIMED_NETLIST ?= $(BUILD)/netsim/final/$(TOP).v
 TIMED_DIR = $(NETSIM_DIR)/occ_$(OCC_CORNER)
 
-OCC_TIMED_LIMITS = --period-tolerance 0.005 --width-tolerance 0.025 --late-edges 1
+OCC_TIMED_LIMITS = --period-tolerance 0.005 --width-tolerance 0.025
 
 .PHONY: occ-capture-timed occ-capture-timed-selftest
 

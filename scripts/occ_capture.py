@@ -33,9 +33,26 @@ def find_leaf(netlist, net):
     return None
 
 
-def write_probes(netlist, roots, path):
+# The first register of OCC A's start synchronizer: the name that synthesis gives it starts with the
+# RTL name, followed by "$" and the cell type it was mapped from.
+def find_register(netlist, name):
+    found = [instance for instance in netlist.masters
+             if (instance == name or instance.startswith(name + "$")) and FLOP.match(netlist.masters[instance])]
+    return found
+
+
+def write_probes(netlist, roots, sync, path):
     lines = ["module occ_probes;"]
     found = {}
+    registers = find_register(netlist, sync)
+    if len(registers) != 1:
+        return None, f"{len(registers)} registers named {sync}, not 1"
+    pins = netlist.pins[registers[0]]
+    if "D" not in pins or "CLK" not in pins:
+        return None, f"synchronizer register {registers[0]} has no D or CLK pin"
+    found["sync"] = registers[0]
+    lines.append(f"  wire core_sync_d = occ_capture_tb.dut.{netlist.escaped(registers[0])}.D;")
+    lines.append(f"  wire core_sync_clk = occ_capture_tb.dut.{netlist.escaped(registers[0])}.CLK;")
     for domain, instance in roots.items():
         if instance not in netlist.pins:
             return None, f"no root cell {instance}"
@@ -93,6 +110,16 @@ def levels(events):
     return found
 
 
+# The time of the last change of the synchronizer's input in [fall, rise), or None without one to a new,
+# known level. Without delays the input changes at the time of the fall.
+def sync_arrival(events, fall, rise):
+    before = ([value for time, value in events if time < fall] or ["x"])[-1]
+    changes = [(time, value) for time, value in events if fall <= time < rise]
+    if not changes or changes[-1][1] not in "01" or changes[-1][1] == before:
+        return None
+    return changes[-1][0]
+
+
 def even(values, target, tolerance):
     return all(abs(value - target) <= tolerance for value in values)
 
@@ -110,7 +137,11 @@ def main():
     parser.add_argument("--core-period", type=float, default=0.8889)
     parser.add_argument("--link-period", type=float, default=1.0)
     parser.add_argument("--scan-period", type=float, default=10.0)
-    parser.add_argument("--core-edge", type=int, default=4, help="core_clk edge after scan_en falls that gives the first pulse")
+    parser.add_argument("--core-sync", default="u_test_ctl.u_occ_core.u_start_sync.meta",
+                        help="first register of OCC A's start synchronizer")
+    parser.add_argument("--core-edge", type=int, default=4,
+                        help="edge of the synchronizer's clock that gives the first pulse, counted from the first "
+                             "edge after the fall of scan_en reaches the synchronizer's input")
     parser.add_argument("--captures", type=int, default=4)
     parser.add_argument("--apb-wait", type=int, default=3, help="scan_clk cycles from the fall of scan_en")
     parser.add_argument("--window-limit", type=float, default=11.0, help="ns from the fall of scan_en")
@@ -122,8 +153,6 @@ def main():
                         help="ns without an edge of any clock on either side of the rise of test_mode")
     parser.add_argument("--period-tolerance", type=float, default=0.002, help="ns")
     parser.add_argument("--width-tolerance", type=float, default=0.002, help="ns")
-    parser.add_argument("--late-edges", type=int, default=0,
-                        help="core_clk edges by which the first pulse may come later than --core-edge")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -136,11 +165,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     netlist = Netlist(args.netlist)
     roots = {"core": args.core_root, "link": args.link_root, "apb": args.apb_root}
-    probes, error = write_probes(netlist, roots, work / "occ_probes.sv")
+    probes, error = write_probes(netlist, roots, args.core_sync, work / "occ_probes.sv")
     if error:
         return report_failure(NAME, error)
+    sync = probes.pop("sync")
     for domain, (root, leaf) in probes.items():
         print(f"{domain:<5} root {root}, leaf {leaf}")
+    print(f"sync  {sync}")
 
     # SIMULATION
     log = work / "edges.log"
@@ -255,13 +286,39 @@ def main():
         if len(window) < len(DOMAINS) or len(leaves) < len(DOMAINS):
             rows.append((capture, None))
             continue
-        # The core pulses are the 4th and 5th edges of core_clk after scan_en falls. With routed delays
-        # scan_en reaches the OCC's synchronizer late, so a fall just ahead of an edge is taken one edge later.
-        edges = [time for time, _ in events["core_clk"] if fall < time <= window["core"][0][0] + args.period_tolerance]
-        if not args.core_edge <= len(edges) <= args.core_edge + args.late_edges:
-            lead = edges[0] - fall if edges else float("nan")
-            problems.append(f"capture {capture}: first core pulse on core_clk edge {len(edges)}, not {args.core_edge} "
-                            f"(scan_en fell {lead:.3f} ns ahead of the first edge)")
+        # The core pulses are the 4th and 5th core_clk edges counted at OCC A's start synchronizer, from the
+        # first edge of its clock pin after the fall of scan_en reaches its input (Specification, Capture
+        # sequence, step 2). The fall's arrival is the last change of the synchronizer's input from the fall
+        # until scan_en rises again. Each core_clk edge at the port from a period before the fall is paired
+        # with the one rise at the synchronizer's clock pin less than a period later, and the first pulse at
+        # the root belongs to the last port edge before it.
+        arrival = sync_arrival(events["core_sync_d"], fall, rise)
+        if arrival is None:
+            problems.append(f"capture {capture}: the fall of scan_en did not reach the synchronizer's input")
+            rows.append((capture, None))
+            continue
+        port_edges = [time for time, _ in events["core_clk"]
+                      if fall - args.core_period < time <= window["core"][0][0] + args.period_tolerance]
+        sync_edges = [time for time, value in levels(events["core_sync_clk"]) if value == "1"]
+        paired = []
+        for edge in port_edges:
+            taken = [time for time in sync_edges if edge <= time < edge + args.core_period - args.period_tolerance]
+            if len(taken) != 1:
+                problems.append(f"capture {capture}: the core_clk edge at {edge:.3f} ns reached the synchronizer's "
+                                f"clock pin {len(taken)} times within a period")
+                break
+            paired.append(taken[0])
+        counted = [time for time in paired if time > arrival]
+        if len(paired) != len(port_edges) or not counted:
+            if len(paired) == len(port_edges):
+                problems.append(f"capture {capture}: first core pulse before the synchronizer took the fall of scan_en")
+            rows.append((capture, None))
+            continue
+        if len(counted) != args.core_edge:
+            problems.append(f"capture {capture}: first core pulse on core_clk edge {len(counted)} at the "
+                            f"synchronizer, not {args.core_edge} (the fall of scan_en reached its input "
+                            f"{arrival - fall:.4f} ns after the port, {counted[0] - arrival:.4f} ns ahead of the "
+                            f"first edge there)")
         core_end = window["core"][-1][1]
         link_start, link_end = window["link"][0][0], window["link"][-1][1]
         apb_rise = window["apb"][0][0]
@@ -275,24 +332,27 @@ def main():
         link_period = leaves["link"][1][0] - leaves["link"][0][0]
         core_width = max(f - r for r, f in leaves["core"])
         link_width = max(f - r for r, f in leaves["link"])
-        rows.append((capture, (len(edges), window["core"][0][0] - fall, core_period, core_width,
-                               link_start - core_end, link_period, link_width, link_end - fall, apb_rise - fall)))
+        rows.append((capture, (len(counted), arrival - fall, counted[0] - arrival, window["core"][0][0] - fall,
+                               core_period, core_width, link_start - core_end, link_period, link_width,
+                               link_end - fall, apb_rise - fall)))
 
     # TABLE
     print(f"first scan_clk edge at {first_edge:.3f} ns, followed after "
           + ", ".join(f"{point} {'none' if delay is None else f'{delay:.4f}'}" for point, delay in follow.items())
           + " ns")
-    columns = (("core from", 10), ("core period", 12), ("core width", 11), ("gap", 7), ("link period", 12),
-               ("link width", 11), ("windows end", 12), ("apb pulse", 10))
+    columns = (("sync input", 10), ("sync edge", 9), ("core from", 10), ("core period", 12), ("core width", 11),
+               ("gap", 7), ("link period", 12), ("link width", 11), ("windows end", 12), ("apb pulse", 10))
     print(f"{'capture':>7} {'core edge':>9} " + " ".join(f"{name:>{width}}" for name, width in columns))
     for capture, figures in rows:
         if figures is None:
-            print(f"{capture:>7} {'(pulses missing)':>30}")
+            print(f"{capture:>7} {'(pulses or synchronizer edges missing)':>40}")
         else:
             print(f"{capture:>7} {figures[0]:>9} " + " ".join(f"{value:>{width}.4f}" for value, (_, width)
                                                              in zip(figures[1:], columns)))
-    print("(ns from the fall of scan_en at the port; periods and widths at the leaf registers' clock pins; gap at the "
-          "roots, from the last core fall to the first link rise)")
+    print("(core edge counted at OCC A's start synchronizer; sync input: the fall's arrival at its input, and sync "
+          "edge: the first edge of its clock after that; the rest in ns from the fall of scan_en at the port; "
+          "periods and widths at the leaf registers' clock pins; gap at the roots, from the last core fall to the "
+          "first link rise)")
     after, _ = pulses(events["scan_clk"], previous, end_time)
     shift_pulses += len(after)
     for domain in DOMAINS:
@@ -306,9 +366,10 @@ def main():
         print(f"FAIL  {NAME}: {len(problems)} problems in {args.captures} captures, the first: {problems[0]} "
               f"({seconds:.0f} s)")
         return 1
-    latest = max(figures[7] for _, figures in rows)
+    latest = max(figures[9] for _, figures in rows)
     print(f"PASS  {NAME}: test mode entered at {entry:.1f} ns with the clocks stopped, {args.captures} captures "
-          f"of 2 core, 2 link and 1 APB pulses, windows apart and ended "
+          f"of 2 core, 2 link and 1 APB pulses, the first core pulse on core_clk edge {args.core_edge} at OCC A's "
+          f"start synchronizer, windows apart and ended "
           f"{latest:.2f} ns after scan_en fell, APB pulse {args.apb_wait} cycles after, {shift_pulses} shift pulses "
           f"at every root ({seconds:.0f} s)")
     return 0

@@ -89,7 +89,8 @@ module occ_capture_tb;
   );
 
   // CLOCK ROOTS AND LEAVES
-  // The probe module is written for each netlist and names its root cells and one register a domain.
+  // The probe module is written for each netlist and names its root cells, one register a domain, and the
+  // input and clock pins of the first register of OCC A's start synchronizer.
   occ_probes probes ();
 
   integer log;
@@ -100,6 +101,8 @@ module occ_capture_tb;
   always @(probes.core_leaf) $fdisplay(log, "%.5f core_leaf %b", $realtime, probes.core_leaf);
   always @(probes.link_leaf) $fdisplay(log, "%.5f link_leaf %b", $realtime, probes.link_leaf);
   always @(probes.apb_leaf) $fdisplay(log, "%.5f apb_leaf %b", $realtime, probes.apb_leaf);
+  always @(probes.core_sync_d) $fdisplay(log, "%.5f core_sync_d %b", $realtime, probes.core_sync_d);
+  always @(probes.core_sync_clk) $fdisplay(log, "%.5f core_sync_clk %b", $realtime, probes.core_sync_clk);
   always @(posedge core_clk) $fdisplay(log, "%.5f core_clk 1", $realtime);
   always @(posedge link_clk) $fdisplay(log, "%.5f link_clk 1", $realtime);
   always @(posedge apb_clk) $fdisplay(log, "%.5f apb_clk 1", $realtime);
