@@ -77,7 +77,7 @@ block.
 
 The block's static IR drop limit is 3% per rail, measured from its own M9
 pins at the power of the testbench's workload run, with the macros modelled
-at 44 mW in all. The block is signed off alone, so this 3% is its own
+at 44 mW in all. The block's sign-off runs on it alone, so this 3% is its own
 (design review R14). The chip's grid adds its own drop from the bumps to
 those pins, and the chip budget must hold the sum of the two. The block's
 figure is in the table at the end. It is static, and it rests on the

@@ -32,13 +32,13 @@ Release 1.5 mends five faults that releases 1.0 to 1.4 share, and reads ID
 
 It is a new layout of release 1.4's RTL with these patches, on release 1.3's
 settings in release 1.0's outline and pins, built by ``make release-1.5`` in
-``build/trg15`` and signed off on ``signoff/trg15.toml``. Its LEF equals
-release 1.0's. The specification's Release 1.5 layout section and
-``runs/r15_layout.rst`` give the closure: the freed total of the P/Cpl region
-is summed beside its ring distance, with its function unchanged, and the
-repairs close every end within reach.
+``build/trg15``, with its sign-off configuration in ``signoff/trg15.toml``.
+Its LEF equals release 1.0's. The specification's Release 1.5 layout section
+and ``runs/r15_layout.rst`` give the closure: the freed total of the P/Cpl
+region is summed beside its ring distance, with its function unchanged, and
+the repairs close every end within reach.
 
-The fifth mend came after the first layout (F2, signed off in R21), so
+The fifth mend came after the first layout (F2, SIGNOFF PASS in R21), so
 release 1.5 was laid out again (``runs/r15_restart.rst``). The second layout,
 G3, keeps 15 ps of hold in hand on the scan inputs, whose hold the layout
 read about 10 ps better than the sign-off's shift mode, and judges a memory
@@ -74,21 +74,26 @@ check failing without its mend and the link fill runs (OPEN, 13 workloads
 listed). Global route overflow (105 tracks) is a listed miss. That was
 release 1.5's first layout (F2).
 
-Run R23 signed off the second layout, G3, with the restart mend. It started
-from a clean clone of commit 0791cfd with an empty build folder and an empty
-HOME, and ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4
-SIGNOFF_FLAGS=--release`` in 139 minutes. It rebuilt G3's DEF byte for
-byte (sha256 34def6d7...) and gave SIGNOFF PASS on ``signoff/trg15.toml``
-with 29 checks passed in 88 minutes: slack 63 of 63 (setup +12.3 ps, hold
-+3.1 ps), clocks (slew 40.5 ps at TT), ir 1.35%, drc, lvs, coverage (99.45%
-lines, 99.10% branches), mutants (30 of 30, 20 of 20 control), goals
-(154.1 mW, 15,194.3 um2) and record among them. The own checks passed, with
-the starting utilization (58.5%), the inverters (16,458), the global route
+Run R23 is the release run of the second layout, G3, with the restart mend.
+It started from a clean clone of commit 0791cfd with an empty build folder
+and an empty HOME, and ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4
+SIGNOFF_FLAGS=--release`` in 139 minutes. It rebuilt G3's DEF byte for byte
+(sha256 34def6d7...) and gave SIGNOFF PASS on ``signoff/trg15.toml`` with 29
+checks passed in 88 minutes: slack 63 of 63 (setup +12.3 ps, hold +3.1 ps),
+clocks (slew 40.5 ps at TT), ir 1.35%, drc, lvs, coverage (99.45% lines,
+99.10% branches), mutants (30 of 30, 20 of 20 control), goals (154.1 mW,
+15,194.3 um2) and record among them. The own checks passed, with the
+starting utilization (58.5%), the inverters (16,458), the global route
 overflow (118 tracks) and the link fill (59.84% at worst) listed, except the
 OCC capture simulation with routed delays: in one of its four captures at SS
-and FF the first core pulse comes one core_clk edge earlier at the pins
-than the check allows, because scan_en reaches the OCC's synchronizer ahead
-of its clock. That miss is listed too (``runs/r15_restart.rst``).
+and FF the first core pulse comes one core_clk edge earlier at the pins than
+the check allows, because scan_en reaches the OCC's synchronizer ahead of
+its clock. That miss is listed too (``runs/r15_restart.rst``).
+
+Release 1.5 is not signed off: R23 gave SIGNOFF PASS on G3, and the starting
+utilization (58.5% against 56%) and the link fill (59.84% at worst) are
+listed misses of the requirements' targets, as is the OCC capture
+simulation with routed delays.
 
 Release 1.4
 -----------
@@ -128,7 +133,9 @@ Every own check passed: the scan flush with the new register on chain 22,
 the four-state reset, the capture simulation without delays and at SS and
 FF, the layout report (OPEN, inverters listed), the view checks, power by
 group, congestion on the ECO's global route, the LEF against release 1.3's
-and the bench's own targets. Release 1.4 is signed off.
+and the bench's own targets. Release 1.4 is not signed off, because it keeps
+release 1.3's layout, whose starting utilization (58.6% against 56%) is a
+listed miss.
 
 Release 1.3
 -----------
@@ -136,9 +143,9 @@ Release 1.3
 Release 1.3 is release 1.2's layout of release 1.1's function with a clock
 gate in front of each memory port, so that a memory is clocked only in the
 cycles that use it. No port or register sees another cycle: the locked bench
-passes unchanged with the same link fill (98.79%). The outline and all
-1,059 pins are release 1.0's. It is built by ``make release-1.3`` from
-``release/1.3/`` in ``build/trg13``, and signed off on
+passes unchanged with the same link fill (98.79%). The outline and all 1,059
+pins are release 1.0's. It is built by ``make release-1.3`` from
+``release/1.3/`` in ``build/trg13``, with its sign-off configuration in
 ``signoff/trg13.toml``. Releases 1.0, 1.1 and 1.2 are untouched: at commit
 521131e, from a clean clone with an empty build folder at 8 threads, ``make
 final``, ``make eco`` and ``make RELEASE=1.2 final`` gave the DEFs of R10,
@@ -181,7 +188,8 @@ entering test mode with the clocks stopped, without delays and with SS and
 FF delays, the layout report at every stage (OPEN at route and final,
 inverters listed), the view checks, power by group and the LEF comparison
 with release 1.0. Global route overflow (95 tracks) is a listed miss.
-Release 1.3 is signed off.
+Release 1.3 is not signed off: its starting utilization, measured later with
+the scan flops as placed (run U2), is 58.6% against 56%, a listed miss.
 
 Run R16, from commit 017b38b, had failed ``goals`` alone, on 15,436 um2 of
 standard cells. Ten layout trials (C8 to C17) then worked the area at its
@@ -197,9 +205,9 @@ Release 1.2 is a new base layout of release 1.1's function: the same RTL
 outline and pins, so that the chip top takes it in place of release 1.1 as
 it is. Its LEF equals release 1.0's in size and all 1,059 pins. It is built
 by ``make release-1.2`` from its own settings (``release/1.2/``) in its own
-build folder (``build/trg12``), and signed off on ``signoff/trg12.toml``.
-Releases 1.0 and 1.1 are untouched: at head, ``make final`` and ``make eco``
-give the DEFs of R10 and R11 byte for byte.
+build folder (``build/trg12``), with its sign-off configuration in
+``signoff/trg12.toml``. Releases 1.0 and 1.1 are untouched: at head, ``make
+final`` and ``make eco`` give the DEFs of R10 and R11 byte for byte.
 
 What changed in the layout (``doc/spec.rst``, Release 1.2 layout):
 
@@ -285,8 +293,8 @@ folder and ran ``make eco-signoff NUM_CORES=8 SIGNOFF_JOBS=4
 SIGNOFF_FLAGS=--release`` in 92 minutes. It rebuilt release 1.0's final DEF
 byte for byte (sha256 b25faaef...), applied the ECO (DEF sha256 8f38c69c...,
 the database that E3 recorded), wrote release 1.1's views and checked their
-LEF against release 1.0's, signed off ``signoff/trg_eco.toml`` with the
-release bars, and ran the own checks on the ECO's database::
+LEF against release 1.0's, ran the sign-off on ``signoff/trg_eco.toml``
+with the release bars, and ran the own checks on the ECO's database::
 
   PASS  frozen       5 of 5 items passed, 286 s
         note: placement: frozen.except allows 13 changes
@@ -380,25 +388,27 @@ These were the README's figures until release 1.3. Each names the run that made 
 The first picture shows run R10: the memories and the clock nets.
 
 
-Release 1.0 is signed off. The release run R10, from a clean checkout with
-an empty build folder, gave SIGNOFF PASS with ``--release`` (30 checks passed,
-``record`` compared with ``runs/signoff.csv``, ``rebuilt`` with the committed
-views), and every own check passed (``runs/r10_release.rst``,
-``doc/release.rst``). The layout is that of commit 24d1306, with the RTL
-changed after the freeze for timing. The open items in the README are targets
-that are not met, none of them a sign-off failure.
+Release 1.0 is not signed off. The release run R10, from a clean checkout
+with an empty build folder, gave SIGNOFF PASS with ``--release`` (30 checks
+passed, ``record`` compared with ``runs/signoff.csv``, ``rebuilt`` with the
+committed views), and every own check passed (``runs/r10_release.rst``,
+``doc/release.rst``), but the starting utilization, measured later with the
+scan flops as placed (run U1), is 58.8% against 56%, a listed miss. The
+layout is that of commit 24d1306, with the RTL changed after the freeze for
+timing.
 
 Release 1.1 reports an Ack or Nak outside the accepted sequence range as a
-Data Link Protocol Error in LINK_ERR[2], and its ID reads 0x54524702. It is a
-functional ECO on release 1.0's routed database: 33 cells added, 13 removed,
-none moved or resized, 148 nets rerouted, pins, outline and placement of
-release 1.0 kept (``runs/r11_eco.rst``). Release 1.1 is signed off: the
-release run R11, ``make eco-signoff`` from a clean checkout of commit faad410
-with an empty build folder, gave SIGNOFF PASS on ``signoff/trg_eco.toml``
-with ``--release`` (31 checks passed, ``frozen`` against release 1.0's DEF,
-``record`` and ``rebuilt`` against ``views/1.1``), and every own check passed
-on the ECO's database. Release 1.0's database was rebuilt byte for byte in
-the same run.
+Data Link Protocol Error in LINK_ERR[2], and its ID reads 0x54524702. It is
+a functional ECO on release 1.0's routed database: 33 cells added, 13
+removed, none moved or resized, 148 nets rerouted, pins, outline and
+placement of release 1.0 kept (``runs/r11_eco.rst``). Release 1.1 is not
+signed off, because it keeps release 1.0's layout and its starting
+utilization (58.8% against 56%). The release run R11, ``make eco-signoff``
+from a clean checkout of commit faad410 with an empty build folder, gave
+SIGNOFF PASS on ``signoff/trg_eco.toml`` with ``--release`` (31 checks
+passed, ``frozen`` against release 1.0's DEF, ``record`` and ``rebuilt``
+against ``views/1.1``), and every own check passed on the ECO's database.
+Release 1.0's database was rebuilt byte for byte in the same run.
 
 .. image:: ../runs/r11_eco.png
    :width: 480

@@ -11,7 +11,7 @@ the LCRC and replays from a retry buffer on Nak and on timeout. Software
 reaches the registers over APB3 at apb_clk (100 MHz).
 
 The block is one flat level, ``trg``, in ASAP7 with 24 SRAM macros and about
-50,000 instances. It is signed off in three modes: functional (func), scan
+50,000 instances. Its sign-off covers three modes: functional (func), scan
 shift (shift) and at-speed capture (capture). The ports and registers are
 specified in ``doc/interface.rst``, the unit boundaries in ``doc/units.rst``
 and the notes for the chip top in ``doc/integration.rst``. The findings R1 to
@@ -1477,8 +1477,10 @@ flush only with its record (``flush_drop.patch``), a replay that starts
 behind a new TLP only once that TLP has left on TX (``replay_start.patch``),
 and a restart, or a replay after a replay, that waits in the same way behind
 a replayed TLP held on TX (``replay_restart.patch``). The last mend came
-after the first layout (F2, R21), so the layout signed off is the second
-(G2).
+after the first layout (F2, R21), so the release's layout is the third
+attempt, G3, after G1 and G2 (``runs/r15_restart.rst``). Release 1.5 is not
+signed off: R23 gave SIGNOFF PASS on G3, and its starting utilization
+(58.5% against 56%) and link fill (59.84% at worst) are listed misses.
 The block is laid out anew on release 1.3's settings in release 1.0's
 outline and pins, so its LEF equals release 1.0's. The settings stand in
 ``release/1.5/``, the build in ``build/trg15`` and the sign-off
@@ -1521,14 +1523,16 @@ with the run that made it.
   the memories' clock pins being clocked in every cycle), inverters (16,729
   against 10,000) and global route overflow (101 tracks), and one lockup
   latch's clock slew at TT (``runs/r12_layout.rst``). Release 1.3 gates the
-  memory clocks and places the lockup latches at their leaf buffers, and is
-  signed off (R17). Its inverters (16,583) and overflow (95 tracks) stay
-  missed, and its cell area (15,384.9 um2) and scan_clk insertion (346.3 ps)
+  memory clocks and places the lockup latches at their leaf buffers, and
+  gave SIGNOFF PASS (R17), but it is not signed off, since its starting
+  utilization (58.6%) misses 56%. Its inverters (16,583) and overflow (95
+  tracks) stay missed, and its cell area (15,384.9 um2) and scan_clk insertion (346.3 ps)
   lie close to their bounds (``runs/r13_layout.rst``).
 - The RTL changed after the freeze for timing (respacer, ingress, history,
   crossing) and for the four-state bench (stage writer). Each change has its
   reason in its commit.
-- Release 1.4 is signed off (R20). Its ECO changes M6 and M7 where
+- Release 1.4 gave SIGNOFF PASS (R20) and is not signed off, since it keeps
+  release 1.3's starting utilization (58.6%). Its ECO changes M6 and M7 where
   existing nets that gain a load had wires, since the router lays such a
   net again as a whole, so 13 metal and via masks change
   (``runs/r14_eco.rst``).

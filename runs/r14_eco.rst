@@ -260,7 +260,9 @@ Own checks in R20:
 Power by group equals release 1.3's: the memories' table power is 57.0 mW
 (crossing 30.3, history 13.2, ingress 4.9, rebuilder 0.0, retry 8.5). The
 congestion map of the ECO's global route shows no gcell over capacity.
-Release 1.4 is signed off.
+Release 1.4 is not signed off: it keeps release 1.3's layout, whose starting
+utilization, measured later with the scan flops as placed (run U2), is
+58.6% against 56%, a listed miss.
 
 Not run or open
 ---------------

@@ -1,8 +1,8 @@
-Release 1.5 restart mend, layouts G1 and G2
-===========================================
+Release 1.5 restart mend, layouts G1 to G3
+==========================================
 
 A Nak during a replay makes a restart due. Release 1.5's first layout (F2,
-signed off in R21) started that restart as soon as the replay reached a TLP
+SIGNOFF PASS in R21) started that restart as soon as the replay reached a TLP
 boundary in its reads, even while the last replayed beat still waited on TX
 behind a low ``tx_ready``. The restart's first TLP was then fixed before an
 Ack that came in the meantime could purge, and once the held TLP left, every
