@@ -1044,6 +1044,13 @@ without metastability. The last link pulse rises at most 5 x 0.889 + 5 x 1.0
 comes 3 to 4 ns after the done flag, which is 2.6 to 3.6 ns after the core
 window ends.
 
+With routed delays (``make occ-capture-timed``, at SS and FF), scan_en and
+core_clk reach OCC A's start synchronizer with delays of their own, so an
+edge that comes before the fall at the pins can come after it at the
+synchronizer. The simulation therefore counts the edges of step 2 where the
+synchronizer sees them: from the first edge at its clock pin after the fall
+reaches its input, the first core pulse must come on the 4th edge exactly.
+
 The windows never overlap for two reasons. The domains are asynchronous, so
 no core-to-link path may be launched and captured in one window. And a
 capture pulse after a quiet shift switches a whole domain at once, so pulsing
@@ -1479,7 +1486,7 @@ and a restart, or a replay after a replay, that waits in the same way behind
 a replayed TLP held on TX (``replay_restart.patch``). The last mend came
 after the first layout (F2, R21), so the release's layout is the third
 attempt, G3, after G1 and G2 (``runs/r15_restart.rst``). Release 1.5 is not
-signed off: R23 gave SIGNOFF PASS on G3, and its starting utilization
+signed off: R24 gave SIGNOFF PASS on G3, and its starting utilization
 (58.5% against 56%) and link fill (59.84% at worst) are listed misses.
 The block is laid out anew on release 1.3's settings in release 1.0's
 outline and pins, so its LEF equals release 1.0's. The settings stand in

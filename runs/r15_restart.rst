@@ -168,3 +168,52 @@ the windows keep their order, widths and gaps, so we read it as a limit of
 the check, which counts edges at the pins and allows one edge late but none
 early. It stays a listed miss (``release_1.5:occ_capture_timed:capture_0``).
 ``make release-1.5`` therefore ended with status 1.
+
+Capture check and release run R24
+----------------------------------
+
+The Capture sequence counts the edges of step 2 from the point where the
+fall of scan_en reaches OCC A's start synchronizer, at the edges of that
+synchronizer's own clock. The check counted core_clk edges at the pins
+instead, which the two agree on only while scan_en and the clock take about
+the same time to reach the synchronizer. The check now probes the input and
+clock pins of the synchronizer's first register, takes the fall's arrival
+and the clock edges there from the simulation, and asks for the first core
+pulse on the 4th edge exactly (commit b49a40e). The allowance of one late
+edge is gone. Run O1 ran the mended check by hand on R23's routed netlist
+and SDF, and R24 then ran the whole release from a clean clone of b49a40e.
+Capture by capture at SS (R24, the same in O1)::
+
+  capture core edge sync input sync edge  core from  core period  core width  windows end
+        0         4     0.0546    0.1541     2.6689       0.8889      0.4503       8.9381
+        1         4     0.0546    0.8224     3.3372       0.8889      0.4503       8.9381
+        2         4     0.0546    0.3797     2.8945       0.8889      0.4503       8.9381
+        3         4     0.0546    0.6038     3.1186       0.8889      0.4503       8.9381
+
+The fall reaches the synchronizer 54.6 ps after the pin at SS and 26.5 ps
+at FF in the simulation. In capture 0 it arrives 154.1 ps (SS) and 83.9 ps
+(FF) ahead of the edge that takes it, which is the edge that the pin count
+placed before the fall. The self-test gained three cases that must fail:
+the window fed from the synchronizer's first register (edge 3), a third
+register (edge 5, which the old check passed with its late edge), and a
+register name that the netlist lacks.
+
+=========================  ===========================  ==========================
+OCC capture with delays    R23 (pin count, 1 late ok)   R24 (synchronizer count)
+=========================  ===========================  ==========================
+SS                         FAIL, capture 0 on edge 3    PASS, edge 4 in all four
+FF                         FAIL, capture 0 on edge 3    PASS, edge 4 in all four
+=========================  ===========================  ==========================
+
+R24 ran ``make release-1.5 NUM_CORES=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--release``
+with an empty build folder and an empty HOME, in 130 minutes with status 0. The flow rebuilt G3's DEF byte
+for byte (34def6d77733b239...), and the sign-off passed in 82 minutes with
+the same figures line as R23::
+
+  SIGNOFF PASS trg15: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+  PASS  occ_capture: ... the first core pulse on core_clk edge 4 at OCC A's start synchronizer, windows apart and ended 8.94 ns after scan_en fell ...
+  PASS  netlist_checks: scan flush, reset, capture without delays and at SS and FF, and layout report
+
+The other own checks gave R23's lines. The check does not judge the
+synchronizer register's setup time: an arrival 1 ps ahead of the clock
+edge would count as taken on that edge.

@@ -76,6 +76,7 @@ R22  5fdc6b5  clean, stopped     n/a           n/a           n/a          121   
 G3   ba6caf4  GDS, release 1.5   4.6 (flow)    0             9.4 (flow)   118       n/a    15,194         98,559 (16,522)
 S7   ecf61a9  G3, record         12.3          0             3.1          118       n/a    15,194         98,559 (16,522)
 R23  0791cfd  clean, release     12.3          0             3.1          118       0      15,194         98,559 (16,522)
+R24  b49a40e  clean, release     12.3          0             3.1          118       0      15,194         98,559 (16,522)
 ===  =======  =================  ============  ============  ===========  ========  =====  =============  ================
 
 - P1 and P2: ``make ci-flow`` at SS with 5% OCV and scan flops. P2 added the
@@ -202,6 +203,15 @@ R23  0791cfd  clean, release     12.3          0             3.1          118   
   the own checks passed with the listed misses open, except the OCC capture
   simulation with routed delays in capture 0 at SS and FF, also listed
   (``r15_restart.rst``, Release run R23).
+- O1 ran the OCC capture check of commit b49a40e, which counts the first
+  core pulse at OCC A's start synchronizer, by hand on R23's routed netlist
+  and SDF: SS and FF passed, edge 4 in all four captures.
+- R24 is release 1.5's release run on G3 from a clean clone of b49a40e
+  (``make release-1.5``, status 0): SIGNOFF PASS with ``--release``, 29
+  checks passed in 82 minutes of sign-off with R23's figures, G3's DEF
+  rebuilt byte for byte, and every own check passed with the listed misses
+  open, the OCC capture simulation with routed delays at SS and FF among
+  them (``r15_restart.rst``, Capture check and release run R24).
 - W2 ran ``model/fill_sweep.py`` with the fill bench of R23 on release 1.5's
   RTL: one workload a size from 32 to 272 B in steps of 4 B, 122 workloads
   in 10 s at 12 threads. Fill payloads stayed below 98% at 25 of 61 sizes
