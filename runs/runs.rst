@@ -212,6 +212,9 @@ R24  b49a40e  clean, release     12.3          0             3.1          118   
   rebuilt byte for byte, and every own check passed with the listed misses
   open, the OCC capture simulation with routed delays at SS and FF among
   them (``r15_restart.rst``, Capture check and release run R24).
+- CI4 ran ``.ci/run`` in a clone of 9bf0345 without HOME, after R24: 12 of
+  12 steps passed in 3,759 s, the check of the new tests without their
+  mends taking 1,782 s of it.
 - W2 ran ``model/fill_sweep.py`` with the fill bench of R23 on release 1.5's
   RTL: one workload a size from 32 to 272 B in steps of 4 B, 122 workloads
   in 10 s at 12 threads. Fill payloads stayed below 98% at 25 of 61 sizes
